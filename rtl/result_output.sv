@@ -28,7 +28,8 @@ module result_output (
   logic         output_valid;
   logic         output_enable;
   logic         output_clock;
-  logic [260:0] output_word;
+  logic [255:0] output_data;
+  logic [4:0]   output_sideband;
   logic         skid_valid;
   logic         skid_clock;
   logic [260:0] skid_word;
@@ -59,7 +60,16 @@ module result_output (
   );
 
   always_ff @(posedge output_clock) begin
-    output_word <= skid_valid ? skid_word : word;
+    output_data <= skid_valid ? skid_word[255:0] : word[255:0];
+  end
+
+  // last and user are reset, so that they are never unknown at the port, even before the first word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_sideband <= '0;
+    end else if (output_enable) begin
+      output_sideband <= skid_valid ? skid_word[260:256] : word[260:256];
+    end
   end
 
   clock_gate u_skid_gate (
@@ -85,9 +95,9 @@ module result_output (
   end
 
   assign res_tvalid = output_valid;
-  assign res_tlast = output_word[260];
-  assign res_tuser = output_word[259:256];
-  assign res_tdata = output_word[255:0];
+  assign res_tlast = output_sideband[4];
+  assign res_tuser = output_sideband[3:0];
+  assign res_tdata = output_data;
 
   // A held output register with a word waiting keeps the skid register full, and one without stays valid,
   // so the next state shows whether the beat was taken and res_tready needs no register of its own here.
