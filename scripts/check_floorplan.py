@@ -340,16 +340,30 @@ def halo_of(part, settings):
     return (values[0], values[1], values[0], values[1])
 
 
-# keep-outs, and the utilization as the specification defines it
-def check_area(report, target, design, macros, settings, core, channels):
-    cells = [(name, part) for name, part in design["components"].items()
-             if part["at"] and macros.get(part["master"], {}).get("class") == "CORE"]
+def logic_cell(master, macros):
+    return (macros[master]["class"] == "CORE" and not NOT_LOGIC.match(master)
+            and macros[master]["subclass"] not in ("WELLTAP", "SPACER"))
+
+
+def macro_halos(design, macros, settings):
     unknown = sorted({part["master"] for part in design["components"].values() if part["master"] not in macros})
     if unknown:
         raise CannotCheck(f"masters with no LEF: {', '.join(unknown[:5])}")
-    blocks = [(name, box_of(part, macros)) for name, part in design["components"].items()
-              if part["at"] and macros[part["master"]]["class"] == "BLOCK"]
-    halos = [grow(box, halo_of(design["components"][name], settings)) for name, box in blocks]
+    return [grow(box_of(part, macros), halo_of(part, settings)) for part in design["components"].values()
+            if part["at"] and macros[part["master"]]["class"] == "BLOCK"]
+
+
+# utilization as the specification defines it: cell area over the core less macros, halos and pin channels
+def free_area(core, halos, channels):
+    excluded = union_area([clip(box, core) for box in halos + channels])
+    return area(core) - excluded, excluded
+
+
+# keep-outs, and the utilization
+def check_area(report, target, design, macros, settings, core, channels):
+    halos = macro_halos(design, macros, settings)
+    cells = [(name, part) for name, part in design["components"].items()
+             if part["at"] and macros[part["master"]]["class"] == "CORE"]
 
     inside = []
     for name, part in cells:
@@ -375,10 +389,8 @@ def check_area(report, target, design, macros, settings, core, channels):
 
     if "utilization_pct" not in target:
         return
-    logic = sum(area(box_of(part, macros)) for _, part in cells if not NOT_LOGIC.match(part["master"])
-                and macros[part["master"]]["subclass"] not in ("WELLTAP", "SPACER"))
-    excluded = union_area([clip(box, core) for box in halos + channels])
-    free = area(core) - excluded
+    logic = sum(area(box_of(part, macros)) for _, part in cells if logic_cell(part["master"], macros))
+    free, excluded = free_area(core, halos, channels)
     utilization = 100.0 * logic / free
     goal, tolerance = target["utilization_pct"], target["utilization_tolerance_pct"]
     report.item("utilization", abs(utilization - goal) <= tolerance,
@@ -565,6 +577,19 @@ def check_slices(report, target, design, macros, memories):
     report.item("slices", not faults, f"{len(placed)} slices in R0, one row, west to east" if not faults else "; ".join(faults))
 
 
+# core from CORE_AREA, or else the rows' extent
+def core_of(design, sites, settings):
+    if not design["rows"]:
+        raise CannotCheck("the DEF has no rows")
+    boxes = []
+    for row in design["rows"]:
+        width, height = sites[row["site"]]
+        boxes.append((row["x"], row["y"], row["x"] + max(row["count"][0] * row["step"][0], width), row["y"] + height))
+    rows = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    core_setting = [float(value) for value in settings.get("CORE_AREA", "").split()]
+    return (tuple(core_setting) if len(core_setting) == 4 else rows), rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
@@ -584,16 +609,9 @@ def main():
         settings = read_settings(args.config)
         design = read_def(args.def_file)
 
-        if not design["rows"]:
-            raise CannotCheck("the DEF has no rows")
-        boxes = []
-        for row in design["rows"]:
-            width, height = sites[row["site"]]
-            boxes.append((row["x"], row["y"], row["x"] + max(row["count"][0] * row["step"][0], width), row["y"] + height))
-        rows = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        core, rows = core_of(design, sites, settings)
         core_setting = [float(value) for value in settings.get("CORE_AREA", "").split()]
         die_setting = [float(value) for value in settings.get("DIE_AREA", "").split()]
-        core = tuple(core_setting) if len(core_setting) == 4 else rows
         print(f"{args.level}: die {design['die'][2] - design['die'][0]:.2f} x {design['die'][3] - design['die'][1]:.2f} um, "
               f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {len(design['components'])} instances")
         inside = core[0] - 0.01 <= rows[0] and core[1] - 0.01 <= rows[1] and rows[2] <= core[2] + 0.01 and rows[3] <= core[3] + 0.01
