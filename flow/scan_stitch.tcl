@@ -99,6 +99,32 @@ proc shorten_long_hops {tour limit} {
   return $tour
 }
 
+# Flops {inst x y} of one half of a petal, in bands by distance from x y, each band taken by angle and
+# every other band backwards, outwards from x y or inwards to it.
+proc petal_half {flops x y band outwards} {
+  set banded [lmap item $flops {
+    lassign $item inst flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    list $inst $flop_x $flop_y [expr {int($distance / $band)}] [expr {atan2($flop_y - $y, $flop_x - $x)}]
+  }]
+  set order {}
+  set bands [lsort -integer -unique [lmap item $banded {lindex $item 3}]]
+  if {!$outwards} {
+    set bands [lreverse $bands]
+  }
+  set forward 1
+  foreach number $bands {
+    set members [lsearch -all -inline -index 3 -integer $banded $number]
+    set members [lsort -real -index 4 $members]
+    if {!$forward} {
+      set members [lreverse $members]
+    }
+    lappend order {*}$members
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
 # SCAN_DOMAINS: clock, first chain, last chain; each domain fills its own chains
 set tie_cells {}
 set chain_lengths {}
@@ -118,11 +144,19 @@ foreach {clock first last} $::env(SCAN_DOMAINS) {
   # SCAN_ORDER stripes: chain c takes the c-th slice of the flops by x, up its west half and down its east
   # half, so that it starts and ends at its own pins on the south edge. nearest: one tour from the domain's
   # first scan input goes on to the nearest flop each time, and each chain takes an equal run of it, so that
-  # every hop is short wherever the flops lie; only the ends of a run are far from its pins.
-  if {$::env(SCAN_ORDER) == "nearest"} {
-    set start [[$block findBTerm "scan_in\[$first\]"] getBBox]
-    set line [nearest_tour $flops [expr {([$start xMin] + [$start xMax]) / 2}] \
-                                  [expr {([$start yMin] + [$start yMax]) / 2}] [expr {int(5.0 * $dbu)}]]
+  # every hop is short wherever the flops lie; only the ends of a run are far from its pins. petals: chain c
+  # takes the c-th sector of the flops by angle around the domain's first scan input, out along one half and
+  # back along the other, so that both ends lie near the pins where the pins stand together.
+  set start [[$block findBTerm "scan_in\[$first\]"] getBBox]
+  set start_x [expr {([$start xMin] + [$start xMax]) / 2}]
+  set start_y [expr {([$start yMin] + [$start yMax]) / 2}]
+  if {$::env(SCAN_ORDER) == "petals"} {
+    set line [lsort -real -index 3 [lmap item $flops {
+      lassign $item inst flop_x flop_y
+      list $inst $flop_x $flop_y [expr {atan2($flop_y - $start_y, $flop_x - $start_x)}]
+    }]]
+  } elseif {$::env(SCAN_ORDER) == "nearest"} {
+    set line [nearest_tour $flops $start_x $start_y [expr {int(5.0 * $dbu)}]]
     set line [shorten_long_hops $line [expr {int(20.0 * $dbu)}]]
   } else {
     set line [lsort -integer -index 1 $flops]
@@ -131,7 +165,13 @@ foreach {clock first last} $::env(SCAN_DOMAINS) {
   set hops {}
   for {set c 0} {$c < $chains} {incr c} {
     set part [lrange $line [expr {$c * $total / $chains}] [expr {($c + 1) * $total / $chains - 1}]]
-    if {$::env(SCAN_ORDER) == "nearest"} {
+    if {$::env(SCAN_ORDER) == "petals"} {
+      set middle [expr {[llength $part] / 2}]
+      set band [expr {int(8.0 * $dbu)}]
+      set order [concat [petal_half [lrange $part 0 [expr {$middle - 1}]] $start_x $start_y $band 1] \
+                        [petal_half [lrange $part $middle end] $start_x $start_y $band 0]]
+      set order [lmap item $order {lindex $item 0}]
+    } elseif {$::env(SCAN_ORDER) == "nearest"} {
       set order [lmap item $part {lindex $item 0}]
     } else {
       set middle [expr {[llength $part] / 2}]

@@ -43,17 +43,15 @@ export MEMORY_CHANNEL_WIDTH = 10.152
 export PDN_TCL = $(FLOW_DIR)/attnpool/pdn.tcl
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/attnpool/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_DOMAINS = core_clk 80 92 fabric_clk 93 93
 export SCAN_NOT_LAST = *first_stage*
-export SCAN_ORDER = nearest
+export SCAN_ORDER = petals
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# clock tree, then repair against budgets that follow the tree
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/repair_after_tree.tcl
-export FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
-export HOLD_SLACK_MARGIN = 10
+# settings of the clock tree and later stages, a file a stage, so that a change there leaves the floorplan
+# and placement as they are
+include $(sort $(wildcard $(FLOW_DIR)/attnpool/stage_*.mk))

@@ -48,9 +48,6 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# clock tree, then repair against budgets that follow the tree
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/repair_after_tree.tcl
-export FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
-export HOLD_SLACK_MARGIN = 10
+# settings of the clock tree and later stages, a file a stage, so that a change there leaves the floorplan
+# and placement as they are
+include $(sort $(wildcard $(FLOW_DIR)/attnpool_slice/stage_*.mk))
