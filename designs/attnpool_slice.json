@@ -47,7 +47,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=resets"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/specification.rst",

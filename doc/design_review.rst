@@ -157,8 +157,8 @@ synthesis checks are named by the run whose record in ``runs/`` shows them.
        synchronized acknowledge is low.
      - ``+test=core_reset`` and ``+test=fabric_reset``: each reset at minimum length in each cycle of a
        transfer, with both resets together in ``+test=resets``. A zero-delay simulation cannot show a word torn
-       mid-capture, so that part rests on the crossing check. The run from a random start state is still open
-       (the pending list, ``random-start-resets``)
+       mid-capture, so that part rests on the crossing check. ``+test=resets`` starts from a random state
+       (seed 3); the bench holds the RTL assertions off until ``rst_n`` first rises
    * - S5
      - The first status snapshot after a fabric reset could date from before or early in that reset, so
        ``DONE_COUNT`` jumped and errors appeared or vanished.

@@ -154,7 +154,8 @@ Runs
      - 85 us
    * - ``test=resets``
      - Both resets at minimum length together at power-up, then six rounds of both resets in mid-traffic,
-       together or shifted against each other.
+       together or shifted against each other. The run starts from a random state
+       (``+verilator+rand+reset+2 +verilator+seed+3``).
      - R10, S4
      - 29 us
 
@@ -230,10 +231,10 @@ Limits of the bench
 * The interface has ``cand_tready`` low while the queue of the next slice in turn is full. The design takes one
   more candidate into the register slice at its pins before it stops, so the full-queue check asks only that
   every queue fills and that ``cand_tready`` then stays low.
-* A reset from a random start state runs with ``+verilator+rand+reset+2 +verilator+seed+N`` added to the plusargs
-  of ``test=resets``. Assertions in the slices fire at the first clock edge, because the top's reset pipeline
-  and each slice's own reset register have no reset and still hold their start values, so the run is not in the
-  list yet.
+* The assertions in the slices describe operation after reset. The top's reset pipeline and each slice's reset
+  register have no reset of their own, so from a random start the slices keep their start state for the first
+  three ``clk`` edges of the power-up reset. The bench holds the assertions inside ``dut`` off until ``rst_n``
+  first rises, and they stay on through every later reset.
 * The simulator version used for sign-off drops stores made inside a loop whose body calls a task when the value is
   read after the loop in the same task, and replaces the read with the value before the loop. The bench reads
   such counts in a separate function. ``verilator --debugi-V3Life 9`` lists each such substitution

@@ -1871,6 +1871,15 @@ module attnpool_tb;
     end
   end
 
+  // The slices take their reset through registers that have no reset of their own, so from a random start state
+  // their assertions would judge the cycles before the power-up reset arrives. They are held off until it ends.
+  initial begin
+    $assertoff(0, dut);
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    $asserton(0, dut);
+  end
+
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
 
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
