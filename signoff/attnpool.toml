@@ -2,6 +2,9 @@
 include = ["signoff/attnpool.limits.toml", "signoff/attnpool.bumps.toml"]
 design = "designs/attnpool.json"
 
+# The top holds four slice views, sixteen memories and its fill at once, so its tools get more time.
+patience = 3
+
 [files]
 synth = "build/attnpool/synth/attnpool.v"
 def = "build/attnpool/final/attnpool.def"
@@ -31,6 +34,16 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register slave has no wait states and always answers OKAY (interface contract, AHB-Lite registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are whole words, so the byte address bits select nothing, and htrans[1] alone tells a transfer from IDLE or BUSY"
 
 [[inserted]]
 hold = { scan_en = 0 }
