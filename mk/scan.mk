@@ -1,0 +1,44 @@
+# Scan shift through every chain of the final netlists
+
+SCAN_OUT := $(BUILD)/scan
+SCAN_SLICE_NETLIST ?= $(SLICE_FINAL)/attnpool_slice.v
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/final/attnpool.v
+SCAN_THREADS := 4
+SCAN_SHIFT := python3 scripts/scan_shift.py --models models --jobs $(SCAN_THREADS)
+SCAN_SLICE_SETTINGS := --top attnpool_slice --clock clk --hold scan_en=1 --hold rst_n=1
+SCAN_TOP_SETTINGS := --top attnpool --clock clk --clock hclk --hold scan_en=1 --hold test_mode=1 --hold rst_n=1 \
+	--hold ahb_hresetn=1
+SCAN_BROKEN_CASE := tests/cases/scan_shift/slice_bypass.txt
+SCAN_BROKEN_CHAIN = $(shell awk '$$1 == "chain" {print $$2}' $(SCAN_BROKEN_CASE))
+
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-selftest
+
+# Both levels run one after the other, each on its own threads, and a failure of the first does not hide the second.
+scan-shift:
+	@status=0; \
+	$(MAKE) --no-print-directory scan-shift-slice || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top || status=1; \
+	exit $$status
+
+scan-shift-slice:
+	@mkdir -p $(SCAN_OUT)
+	set -o pipefail; $(SCAN_SHIFT) $(SCAN_SLICE_SETTINGS) --netlist $(SCAN_SLICE_NETLIST) --out $(SCAN_OUT)/attnpool_slice \
+	  | tee $(SCAN_OUT)/attnpool_slice.log
+
+# The top's netlist holds the slice as a block, so the slice's own netlist gives its contents.
+scan-shift-top:
+	@mkdir -p $(SCAN_OUT)
+	set -o pipefail; $(SCAN_SHIFT) $(SCAN_TOP_SETTINGS) --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_SLICE_NETLIST) \
+	  --out $(SCAN_OUT)/attnpool | tee $(SCAN_OUT)/attnpool.log
+
+# The check must fail the slice with one flop bypassed, on that chain alone and for its length.
+scan-shift-selftest:
+	@mkdir -p $(SCAN_OUT)
+	@if $(SCAN_SHIFT) $(SCAN_SLICE_SETTINGS) --netlist $(SCAN_SLICE_NETLIST) --break $(SCAN_BROKEN_CASE) \
+	    --out $(SCAN_OUT)/selftest > $(SCAN_OUT)/selftest.log; then \
+	  cat $(SCAN_OUT)/selftest.log; echo "the scan shift check passed a broken chain"; exit 1; \
+	fi
+	grep "^FAIL chain $(SCAN_BROKEN_CHAIN): .*shifts in [0-9]* cycles, but [0-9]* scan flops" $(SCAN_OUT)/selftest.log
+	@if [ "$$(grep -c '^FAIL' $(SCAN_OUT)/selftest.log)" != 1 ]; then \
+	  cat $(SCAN_OUT)/selftest.log; echo "the scan shift check failed more than the broken chain"; exit 1; \
+	fi
