@@ -5,8 +5,8 @@ CI_JOBS ?= 4
 CI_SLICE_DEF ?= build/attnpool_slice/attnpool_slice_placed.def
 CI_TOP_NETLIST ?= build/attnpool/synth/attnpool.v
 CI_SLICE_VIEW_SOURCE ?= 3_place
-CI_STEPS := ci-slice-function ci-top-function slice-place slice-equivalence ci-slice-early ci-top-synth ci-top-early \
-	check-floorplan check-floorplan-selftest
+CI_STEPS := ci-slice-function ci-top-function fourstate-reset fourstate-reset-selftest slice-place slice-equivalence \
+	ci-slice-early ci-top-synth ci-top-early check-floorplan check-floorplan-selftest check-targets-selftest
 
 .PHONY: ci ci-slice-function ci-top-function ci-slice-early ci-top-synth ci-top-early check-floorplan check-floorplan-selftest
 

@@ -29,3 +29,4 @@ top-07 top RTL with registered handshakes; 8-lane slice,placement,-265.5,-265.5,
 top-08 query bus registered beside each slice; 13 core scan chains,placement,-1698.9,-11168.2,-5.5,79,,7137
 top-09 output stage reports a taken word a cycle later,placement,-686.5,-3658.1,-7.2,73,,7118
 top-10 loader reads registered copies of ready and the buffer releases,placement,126.1,0,-6.3,255,,7120
+top-11 reset last and user; memory clock buffers; loader region; petal chains; routed,final GDS,41.9,0,8.8,87,0,9437
