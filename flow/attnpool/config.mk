@@ -41,6 +41,7 @@ export MEMORY_CHANNEL_WIDTH = 10.152
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/attnpool/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/attnpool/bump_points.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/attnpool/regions.tcl

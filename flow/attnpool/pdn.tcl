@@ -21,38 +21,18 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset
 set die [[ord::get_db_block] getDieArea]
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set bump_pitch 50.0
-set first_bump 25.0
+set ::bump_pitch 50.0
+set ::first_bump 25.0
+set ::bump_rails {VDD 0.0 VSS 25.0}
+set ::strap_offsets {-6.0 0.0 6.0}
 set strap_width 1.6
 set core_left [expr {([$core xMin] - [$die xMin]) / double($dbu)}]
-set strap_offsets {-6.0 0.0 6.0}
-foreach {net shift} {VDD 0.0 VSS 25.0} {
-  foreach along $strap_offsets {
-    set offset [expr {$first_bump + $shift + $along - $core_left}]
+foreach {net shift} $::bump_rails {
+  foreach along $::strap_offsets {
+    set offset [expr {$::first_bump + $shift + $along - $core_left}]
     add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch $bump_pitch -offset $offset
   }
 }
-
-# Sign-off feeds each rail at points along its three straps under every pad that lies over the core.
-set pad 16.0
-set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
-                   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
-set bumps [open $::env(RESULTS_DIR)/bumps.toml w]
-puts $bumps "# Bump points of the top grid, written by the floorplan's grid script\n\n\[power\]"
-foreach {net shift} {VDD 0.0 VSS 25.0} {
-  set points {}
-  for {set x [expr {$first_bump + $shift}]} {$x + $pad / 2 <= [lindex $core_box 2]} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $first_bump} {$y + $pad / 2 <= [lindex $core_box 3]} {set y [expr {$y + $bump_pitch}]} {
-      foreach along $strap_offsets {
-        foreach step {-8.0 -4.0 0.0 4.0 8.0} {
-          lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $along}] [expr {$y + $step}]]
-        }
-      }
-    }
-  }
-  puts $bumps "sources.$net = \[\n  [join $points ",\n  "],\n\]"
-}
-close $bumps
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
