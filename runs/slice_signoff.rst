@@ -40,3 +40,14 @@ runs/signoff.csv.
 
 The fast-corner hold margin of 3.8 ps is small. Flat timing across the hierarchy has not been run, and it may
 read a few picoseconds worse than the slice alone.
+
+Second whole run
+----------------
+
+The top's first whole run failed its ``levels`` check, because the slice's pass had judged an earlier copy
+of the slice GDS than the one the top merged. ``make signoff-slice`` at commit ``5a508e1`` ran the whole
+sign-off again on the slice's current final files (same layout, run slice-20; the bench's resets run now
+starts from a random state). The verdict is SIGNOFF PASS with 28 checks passed, ``record`` among them, and
+frozen, antenna, rebuilt, levels, goals and faults not applicable. The figures equal the first run's: setup
++43.6 ps, hold +3.8 ps, 29.4 mW on the workload, 38,449 synthesized cells, core 22,362 um2. The run took
+24 minutes at ``-j 4``; mutants, DRC, gate-level simulation and the drop analysis ran longest.
