@@ -11,15 +11,16 @@ ECO raises it to 800 MHz.
 
 ## Targets and measured results
 
-The design is **not signed off** yet: both levels are routed to GDS, the slice partition passes a whole
-sign-off run (SIGNOFF PASS), and the top level's whole run is listed in `signoff/pending` with its open
-items. The table gives the specification's targets against the latest measurement, with the commit and run
-that gave each. Run records are in `runs/`.
+The base revision at 770 MHz is **signed off**: both levels are routed to GDS, and the sign-off command's
+whole run gives SIGNOFF PASS on the slice partition (commit `5a508e1`) and on the top (commit `5bb4a8a`, run
+top-11), in both modes at the slow and fast corners. The ECO revision at 800 MHz is not started. The table
+gives the specification's targets against the latest measurement, with the commit and run that gave each.
+Run records are in `runs/`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Core clock, base revision | 770 MHz (1298.7 ps) at SS, 0.63 V, 100 C | Slice: setup +43.6 ps, hold +3.8 ps over all corners, sign-off timing checks pass | `326823b`, slice-20 |
-| | | Top (slices by their views): setup +18.0 ps, hold +8.7 ps, sign-off timing checks pass | `861e957`, top-11 |
+| | | Top (slices by their views): setup +18.0 ps, hold +8.7 ps, register skew 68 ps, port skew 31.5 ps | `5bb4a8a`, top-11 |
 | | | Flat across both levels: setup +17.6 ps, hold +7.9 ps (func); +551.1 and +7.9 ps (shift) | `861e957`, top-11 |
 | Core clock, ECO revision | 800 MHz (1250 ps) | Not started | |
 | Throughput, scaled to 16 lanes | at most 1,050 cycles per 256-row sweep | 2,048 cycles at 8 lanes, 1,024 scaled | `ab824b7`, bench run +test=workload |
@@ -32,9 +33,10 @@ that gave each. Run records are in `runs/`.
 | Top outline | about 1.5:1 | die 537.03 x 341.28 um (183,277 um2), 1.574:1 | `861e957`, top-11 |
 | SLVT share | at most 25% per level | slice 3.3%, top 16.4% (routed) | slice-20, top-11 |
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; slice 28/30 and 18/20, top 27/30 and 20/20 | `ab824b7`, CI |
-| Static IR drop | slice 0.8%, top 1.7% | slice 0.475% on the workload (29.4 mW); top see below | `c18318b`, slice sign-off |
+| Static IR drop | slice 0.8%, top 1.7% | slice 0.475% on the workload (29.4 mW); top 0.766% (208.7 mW with the slices) | `5a508e1`, `5bb4a8a`, sign-off runs |
+| Sign-off | SIGNOFF PASS at each level | slice: PASS, 28 checks; top: PASS, 29 checks | `5a508e1`, `5bb4a8a`, sign-off runs |
 | Scan | chains of at most about 800 flops, one domain each | slice 20 x 548 or 549; top 13 x 751 or 752 and 1 x 189; shift simulation passes on all 94 chains | `44a5d3a`, top-11 |
-| DRC, LVS, router | clean | slice and top: 0 router violations, DRC clean, LVS pass | slice-20, top-11 |
+| DRC, LVS, router | clean | slice and top: 0 router violations, LVS pass; DRC clean on the windows the command draws (51 of the slice's 252, 378 of the top's 1,890), leaving aside the rules that the kit's stock blocks break too | `5bb4a8a`, sign-off runs |
 
 Outlines, for the RTL freeze candidate below:
 
@@ -53,15 +55,20 @@ Closed:
   corners, each written in a session of its own), and a whole sign-off run with SIGNOFF PASS (run record
   "Slice: first whole sign-off pass").
 - The top level: clock tree (memories on the register tree, balanced against the slices' insertion delay),
-  routing with 0 violations and GDS (run record "Top: clock tree, routing and GDS").
+  routing with 0 violations and GDS (run record "Top: clock tree, routing and GDS"), and a whole sign-off run
+  with SIGNOFF PASS (run record "Top: whole sign-off runs").
 - The project's own checks on both final layouts, in `make signoff`: flat timing across the hierarchy, the
   scan shift simulation through every chain, the four-state reset check, the target checks and the clock
   reports, each with a self-test that fails on a bad input.
 
-Open, each listed with its figure in `signoff/pending`:
+Open, listed with its figure in `signoff/pending`:
 
-- The top level's whole sign-off run.
-- The ECO revision at 800 MHz.
+- The ECO revision at 800 MHz. Flat timing of the base layout at 1250 ps misses setup by 15.4 ps.
+
+Known limits of what was run: the sign-off command's DRC checks a drawn sample of each level's windows (20% in
+the passing runs) and does not judge the rules that the kit's stock blocks break too; the memories have typical-only views, so timing through them, their power and the drop are
+estimates; the top's 77,145 placed cells are 4.5 times the plan's 17,000, mostly repair buffers on a die
+that is 63% macros (sign-off holds the synthesized count, 21,642, to the ceiling).
 
 ## Layout of the repository
 
