@@ -101,8 +101,8 @@ reset and target checks.
 
 `make signoff` builds every layout result from the committed files (`make layout`: the slice to GDS and its
 views, then the top to GDS), runs the sign-off command's whole run on the slice and then on the top, and then
-the project's own checks. Only SIGNOFF PASS counts as signed off. The whole target takes about three hours on
-15 cores, most of it in the two sign-off runs.
+the project's own checks. Only SIGNOFF PASS counts as signed off. In the passing runs the sign-off command took
+24 minutes on the slice and 68 on the top at `-j 4`, and the project's checks about 16 minutes.
 
 Other targets: `make slice-synth`, `make slice-place`, `make slice-cts`, `make slice-final`, `make slice-views`,
 `make top-synth`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make flat-timing`,
