@@ -99,3 +99,9 @@ load_ff = 5.0
 figure = "sweep_cycles_at_16_lanes"
 value = "bench_sweep_cycles * bench_value_lanes / 16"
 max = 1050
+
+# Outline at RTL freeze: four slices in a row with 12 um channels above the
+# memory row, 537.03 x 341.28 um (1.57:1).
+[[goal]]
+figure = "die_area_um2"
+max = 183300

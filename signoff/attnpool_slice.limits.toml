@@ -28,3 +28,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze, sized at the specification's 53% utilization:
+# 113.184 x 203.580 um.
+[[goal]]
+figure = "die_area_um2"
+max = 23050
