@@ -15,3 +15,9 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" $(5) > $(2)/synthesis
 
 # equivalence of a layout netlist with the RTL: $(call equivalence_check,TOP,CHECK_DIR,NETLIST,STAGES_DIR,FILES)
 equivalence_check = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
+
+include tools/eco.mk
+
+# top only: no crosstalk buffering on nets into and over the slices (see noise_cures_off.tcl)
+TOP_TOOL_HOOKS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/noise_cures_off.tcl
+TOP_TOOL_HOOK_FILES := tools/noise_cures_off.tcl
