@@ -160,7 +160,7 @@ TOP_NETLIST := $(TOP_BUILD)/synth/attnpool.v
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/attnpool/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/attnpool/base
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOLS) \
-	DESIGN_CONFIG=$(CURDIR)/flow/attnpool/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOOL_THREADS) \
+	DESIGN_CONFIG=$(CURDIR)/flow/attnpool/config.mk WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOOL_THREADS) $(TOP_TOOL_HOOKS) \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_GDS=$(SLICE_FINAL)/attnpool_slice.gds \
 	DONT_USE_CELLS="$(PLATFORM_DONT_USE) $(SCAN_DONT_USE)" \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -187,7 +187,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(call stamp,top_sdc,$(TOP_SDC))
 # layout stages, restarted as the slice's are
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/,attnpool/config.mk attnpool/outline.tcl attnpool/macros.tcl attnpool/pins.tcl \
 	attnpool/pdn.tcl attnpool/bump_points.tcl scan_swap.tcl)
-TOP_PLACE_SCRIPTS := flow/scan_stitch.tcl flow/attnpool/regions.tcl
+TOP_PLACE_SCRIPTS := flow/scan_stitch.tcl flow/attnpool/regions.tcl $(TOP_TOOL_HOOK_FILES)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(SLICE_VIEW_FILES) \
 	$(call stamp,top_floorplan,$(TOP_FLOORPLAN_SCRIPTS))

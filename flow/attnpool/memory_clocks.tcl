@@ -42,9 +42,11 @@ while {[llength $pending] > 0} {
 }
 puts "register leaf nets of $root_net: [llength $leaves]"
 
-# Each memory gets a buffer of its own beside its clock pin, fed from the nearest leaf net or the net
-# above it, so that the leaf's flops keep their load. Tap and size are those whose arrival at the slow
-# corner comes nearest the mean arrival at the leaf's flops.
+# Each memory gets a buffer of its own beside its clock pin, fed from the nearest leaf net or a net above
+# it, so that the leaf's flops keep their load. Tap and size are those whose arrival at the slow corner
+# comes nearest the mean arrival at the leaf's flops less MEMORY_CLOCK_LEAD. The memories need 50 ps of
+# hold on every input and have hundreds of picoseconds of setup to spare, so clocking them early saves
+# the hold buffers that a late clock would need on each input.
 set_propagated_clock [all_clocks]
 set sizes {BUFx4f BUFx6f BUFx8 BUFx12f}
 
@@ -90,10 +92,29 @@ foreach entry $::memory_clock_pins {
   $buffer setLocation $bx [expr {int($y)}]
   $buffer setPlacementStatus PLACED
 
-  set parent_net {}
-  foreach pin [$leaf_driver getITerms] {
-    if {[$pin isInputSignal]} {
-      set parent_net [$pin getNet]
+  # nets above the leaf, nearest first, of the leaf's polarity
+  set taps [list $leaf_net]
+  set driver $leaf_driver
+  set inverted 0
+  for {set level 0} {$level < 8 && $driver != {}} {incr level} {
+    set above {}
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] != "NULL"} {
+        set above [$pin getNet]
+      }
+    }
+    if {$above == {}} {
+      break
+    }
+    set inverted [expr {$inverted ^ [regexp {INV} [[$driver getMaster] getName]]}]
+    if {!$inverted} {
+      lappend taps $above
+    }
+    set driver {}
+    foreach pin [$above getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
     }
   }
 
@@ -105,11 +126,12 @@ foreach entry $::memory_clock_pins {
       incr count
     }
   }
-  set aim [expr {$total / $count}]
+  set mean [expr {$total / $count}]
+  set aim [expr {$mean - $::env(MEMORY_CLOCK_LEAD)}]
 
   set choice {}
   set choice_error 1e9
-  foreach tap [list $leaf_net $parent_net] {
+  foreach tap $taps {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $tap
     foreach size $sizes {
@@ -126,8 +148,8 @@ foreach entry $::memory_clock_pins {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $tap
   $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
-  puts [format "%s/clk from %s on %s: %.1f ps against %.1f ps at the leaf's %d flops" \
-    [$memory getName] $size [$tap getName] $arrival $aim $count]
+  puts [format "%s/clk from %s on %s: %.1f ps, aim %.1f ps, %.1f ps at the leaf's %d flops" \
+    [$memory getName] $size [$tap getName] $arrival $aim $mean $count]
 }
 global_connect
 estimate_parasitics -placement
