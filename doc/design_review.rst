@@ -1,11 +1,12 @@
 Girvan-AttnPool design review
 =============================
 
-The plan of Girvan-AttnPool was reviewed before any design work by engineers who had no part in it. They worked
-concrete cases through it (area and pin counts against the floorplan, budgets across boundaries and corners, the
-clock and power plans, and the design's own hazards) and reported only the faults they could show with a failing
-case. Rows R1 to R14 are from that review and rows S1 to S5 from a second pass over the fixed plan. Each fix is
-part of the design as the specification and the *Girvan-AttnPool interface* describe it.
+The plan of Girvan-AttnPool was reviewed independently before any design work, from the requirements and the
+plan alone. The review worked concrete cases through the plan (area and pin counts against the floorplan, budgets
+across boundaries and corners, the clock and power plans, and the design's own hazards) and kept only the faults
+that a failing case could show. Rows R1 to R14 are from that review and rows S1 to S5 from a second pass over
+the fixed plan. Each fix is part of the design as the specification and the *Girvan-AttnPool interface* describe
+it.
 
 Tests are named by the testbench run (``+test=NAME``) and, within the review run, by the case. Layout and
 synthesis checks are named by the run whose record in ``runs/`` shows them.
