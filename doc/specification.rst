@@ -8,8 +8,8 @@ to four bags of that history, the weighted sum of the history values as a 64-dim
 
 We build it in ASAP7 for 770 MHz (1298.7 ps) at the slow corner. After netlist freeze a timing ECO raises it to
 800 MHz (1250 ps) without touching the RTL. The design has two levels, the top ``attnpool`` and the slice
-partition ``attnpool_slice``, which is hardened once and placed four times. The planned size is about 129,000
-placed cells and 32 SRAM macros.
+partition ``attnpool_slice``, which is hardened once and placed four times. The requirement estimates about
+129,000 placed cells and 32 SRAM macros, and the full function takes more (see "Cell counts" below).
 
 Ports, registers, stream formats and the arithmetic are defined in the *Girvan-AttnPool interface*. This
 document explains how the design meets that definition and how it is laid out. Where the two differ, the
@@ -105,11 +105,76 @@ eight and the top paces the broadcast at ``CHUNK_CYCLES`` = 2. The sizing rule i
 and then take whichever value comes nearer the planned 28,000 cells per slice. The throughput limit is scaled to
 16 lanes, so it holds for either setting.
 
-The first synthesis gave 52,582 cells per slice at 16 lanes and 45,276 at 8 (see the run record "Slice: first
-synthesis"). Both are far above the plan and below the specification's ceiling of 56,000. Most of the excess is
-the normalizer, about 19,000 cells at either setting, whose holding bank alone is 2,688 flops. By the rule,
-8 lanes are chosen, 7,300 cells nearer the plan at half the sweep rate, and the package sets
-``VALUE_LANES`` = 8. A 256-row history then takes about 2,048 cycles, which is 1,024 scaled to 16 lanes.
+The first synthesis gave 51,765 cells per slice at 16 lanes and 38,260 at 8 (see the run record "Slice: first
+synthesis"). Both are above the plan and below the specification's ceiling of 56,000. The normalizer and the
+value lanes are two thirds of the slice at either setting. By the rule, 8 lanes are chosen, 13,505 cells nearer
+the plan at half the sweep rate, and the package sets ``VALUE_LANES`` = 8. A 256-row history then takes about
+2,048 cycles, which is 1,024 scaled to 16 lanes.
+
+Cell counts
+-----------
+
+The requirement estimates 28,000 cells and four memories for a slice, and 17,000 cells and sixteen memories for
+the top, which makes about 129,000 cells with four slices. The full function at ``VALUE_LANES`` = 8 is larger at
+both levels, and the layout adds buffers to it. The tables below count each level's synthesized netlist by unit
+and its final routed layout by instance name. The layout names the cells that it adds by kind, and each kind has
+a row of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Row
+     - Instance names
+   * - Clock tree buffers
+     - ``clkbuf_*``, ``clkload*`` and ``memory_clock_*``
+   * - Hold buffers
+     - ``hold*``
+   * - Repair buffers
+     - ``rebuffer*``, ``load_slew*``, ``max_length*`` and ``wire*``
+   * - Logic rebuilt by repair
+     - ``remap*``
+   * - Port buffers
+     - ``input*`` and ``output*``
+   * - Tap and edge cells
+     - ``TAP_TAPCELL_ROW_*`` and ``PHY_EDGE_ROW_*``
+   * - Fill and decap cells
+     - ``FILLER_*``
+
+Placed cells are the synthesized logic and every cell that the layout adds to it. Taps, edge cells, fill, decap
+and the macros are listed below them but not counted. "Registers" counts flops, "Largest register array" names
+the RTL register with the most flops in the unit, and "Inverters after registers" counts inverters whose input is
+a register output. The copies of a unit that the RTL generates more than once are counted together.
+
+The last two tables sort the hold, repair and port buffers by the pins at the ends of their nets, following
+each buffer through any further added buffers. A buffer counts toward "Memory pins" when a memory pin drives its
+net or is among the pins it drives, and otherwise toward "Slice pins" in the same way. It counts toward "Scan
+inputs" when it drives only scan inputs, toward "Ports" when a port is at either end, and toward "Other logic"
+in every other case. The driver of a buffer is the pin that drives the net at the head of its chain of added
+buffers.
+
+.. include:: cell_counts.rst
+
+The differences from the estimates come from the following, each read from the tables.
+
+- The slice keeps two arrays of 64 sums of 42 bits in flops, the accumulators in ``value_lanes`` and the holding
+  bank in ``bag_normalizer``, and these two alone are about half of its registers.
+- The normalizer is the largest unit although it works once per bag, because beside its holding bank it has the
+  reciprocal divider and two 42 x 29-bit quotient multipliers.
+- Only flops with a scan twin are allowed, and in ASAP7 those (``DFFHQN``) have only an inverted output, so
+  synthesis puts an inverter behind most register outputs that logic reads, which at the top is nearly a third of
+  all cells.
+- The history buffer registers every memory output on arrival and each memory pair's write data, two arrays of
+  2,048 flops, which with their inverters make it the top's largest unit.
+- Scan itself adds no cells, because each flop is swapped for its scan twin in place after the floorplan.
+- In the slice most hold buffers delay scan-chain hops, each a short wire from one flop's ``QN`` to the next
+  flop's ``SI`` that has almost no delay at the fast corner.
+- The memory inputs take the next share of the slice's hold buffers and the largest share of the top's, where
+  there are several to a net, because the memories ask for 50 ps of hold time plus 8 ps of uncertainty at the
+  fast corner.
+- The top's repair buffers sit on long nets on a die that is 63% macros, mainly the history buffer's buses along
+  the memory row, the memory outputs into their arrival registers, and the query and broadcast buses into the
+  slices.
 
 Numerics
 --------
@@ -568,7 +633,7 @@ Budgets
    * - Cells
      - slice 28,000, top 17,000
      - Planned sizes, plus clock-tree, hold and repair buffers. The specification's ceilings are twice these.
-       The slice synthesized to 52,582 cells at 16 lanes.
+       The counts that the full function takes are in "Cell counts".
    * - SLVT share
      - at most 25% per level
      - In both revisions. The base aims at 10%, which leaves room for the ECO's Vt swaps.
