@@ -17,9 +17,12 @@ stamp = $(shell scripts/stamp.sh $(BUILD)/stamps/$(1) $(2))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # Flops without a scan twin, the platform's cells that crowd the tracks, and clock inverters, which repair
-# had put into a scan chain.
+# had put into a scan chain. The layout keeps the platform's list of narrow cells but for the HB delay cells,
+# which serve hold repair: one of them takes the place of two or three buffers.
 SCAN_DONT_USE := DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1*
-PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* CKINVDC*
+NARROW_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+	O*xp*_ASAP7* X*xp*_ASAP7*
+PLATFORM_DONT_USE := $(NARROW_CELLS) SDF* ICG* CKINVDC*
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* CKINVDC* $(SCAN_DONT_USE)
 
 # slice partition
@@ -65,7 +68,8 @@ SLICE_LOGS := $(SLICE_BUILD)/logs/asap7/attnpool_slice/base
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/,attnpool_slice/config.mk attnpool_slice/outline.tcl attnpool_slice/macros.tcl \
 	attnpool_slice/pins.tcl attnpool_slice/pdn.tcl attnpool_slice/channel_straps.tcl scan_swap.tcl)
 SLICE_PLACE_SCRIPTS := flow/scan_stitch.tcl
-SLICE_CTS_SCRIPTS := flow/attnpool_slice/stage_cts.mk flow/clock_tree.tcl flow/repair_after_tree.tcl
+SLICE_CTS_SCRIPTS := flow/attnpool_slice/stage_cts.mk flow/attnpool_slice/after_tree.tcl flow/clock_tree.tcl \
+	flow/scan_reorder.tcl flow/memory_clocks.tcl flow/repair_after_tree.tcl
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc \
 	$(call stamp,slice_floorplan,$(SLICE_FLOORPLAN_SCRIPTS))
@@ -198,7 +202,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top_plac
 	rm -f $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
 	$(TOP_ORFS) place
 
-TOP_CTS_SCRIPTS := $(addprefix flow/,attnpool/stage_cts.mk attnpool/clock_tree.tcl attnpool/memory_clocks.tcl \
+TOP_CTS_SCRIPTS := $(addprefix flow/,attnpool/stage_cts.mk clock_tree.tcl memory_clocks.tcl \
 	attnpool/after_tree.tcl repair_after_tree.tcl)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top_cts,$(TOP_CTS_SCRIPTS))

@@ -1,4 +1,4 @@
 # After the top's tree: memories onto the register tree, then repair against the tree's budgets
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
-source $flow_dir/attnpool/memory_clocks.tcl
+source $flow_dir/memory_clocks.tcl
 source $flow_dir/repair_after_tree.tcl

@@ -1,5 +1,5 @@
 # clock tree, then repair against budgets that follow the tree
-export PRE_CTS_TCL = $(FLOW_DIR)/attnpool/clock_tree.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/attnpool/after_tree.tcl
 export FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
