@@ -669,6 +669,147 @@ instances touched over all rounds and the largest displacement reported. The sli
 single master and serves all four placements. The ECO revisions are named ``attnpool_eco`` and
 ``attnpool_slice_eco``.
 
+Timing ECO
+----------
+
+The ECO revision of each level (``attnpool_slice_eco``, ``attnpool_eco``) is the routed base with a few changes
+made by scripts, timed at a core period of 1250 ps. Three checks hold an ECO layout to the rules of "ECO
+provisions". The count check compares its instances with the frozen base, the equivalence proof compares its
+netlist with the base netlist, and the sign-off command's run on the ECO configuration compares its frozen items.
+Each of them reads the ECO's final files and the base's final files of the same level.
+
+Touched instances
+~~~~~~~~~~~~~~~~~
+
+Instances are matched by name. An instance of the frozen base is touched when, in the ECO layout, it
+
+- is resized, that is, it has another master of the same function and Vt (``INVx1_ASAP7_75t_R`` to
+  ``INVx2_ASAP7_75t_R``),
+- is Vt-swapped, with the same function and drive at another Vt (``BUFx2_ASAP7_75t_R`` to
+  ``BUFx2_ASAP7_75t_L``),
+- is both resized and Vt-swapped, which counts once,
+- has moved, which means any change of its location or orientation, a flip in place included,
+- or has been removed.
+
+Every instance that the ECO adds is touched as well. A removed instance counts too, because taking out a cell
+(a buffer, say) changes the layout and timing around it as much as resizing it would. Function, drive and Vt
+are read from the kit's cell names, which give the function, then the drive (``x1``, ``xp5``, ``x12f``), then
+``_ASAP7_75t_`` and the Vt (``R``, ``L`` or ``SL``). The hold buffers ``HB1`` to ``HB4`` count as buffers and
+``CKINVDC`` as an inverter. A change to a master of another function is none of the allowed changes, so the
+count check fails on it. It also fails on any change to a memory or a slice instance, because the floorplan is
+frozen.
+
+Fill, decap and tap cells are left out of the touched count and of the base count. We tell them by their
+masters, whose names begin with ``FILLER``, ``DECAP`` or ``TAPCELL`` (in the kit's LEF these are exactly the
+spacer and well-tap cells). They carry no logic, and the ECO removes and re-inserts fill around every cell it
+changes, so counting them would measure the refill rather than the ECO.
+
+The base count is every other instance of the frozen base's final DEF. These are the standard cells, tie
+cells included, the memories and, at the top, the four slices.
+
+Limits
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Figure
+     - Limit
+     - Measurement
+   * - Touched instances
+     - At most 3% of the base count per level, over all rounds together
+     - The final ECO DEF against the frozen base's final DEF, so that every round so far is counted once
+   * - Largest displacement
+     - At most 5 um
+     - Manhattan distance between the instance's DEF origins in the base and the ECO. It is never less than
+       the straight-line distance, so this is the stricter reading of the limit.
+   * - SLVT share
+     - At most 25% per level, in both revisions
+     - SLVT standard cells over all standard cells, with fill, decap and taps left out
+
+The SLVT share is counted exactly as the target check counts it (``scripts/check_targets.py``, item ``slvt``),
+so that both revisions are judged alike. A standard cell is an instance whose LEF class is ``CORE``, which is
+neither a spacer nor a well tap, and whose master does not begin with ``FILLER``, ``DECAP`` or ``TAPCELL``. It
+is SLVT when its master ends in ``_SL``. Memories and slices count on neither side of the fraction.
+
+On the base layouts of runs slice-20 and top-11 the figures are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Level
+     - Base count
+     - Touched allowed
+     - SLVT share of the base
+   * - ``attnpool_slice``
+     - 51,172 (51,168 cells and 4 memories)
+     - 1,535
+     - 3.25% (1,664 cells)
+   * - ``attnpool``
+     - 77,165 (77,145 cells, 16 memories and 4 slices)
+     - 2,314
+     - 16.39% (12,646 cells)
+
+``make eco-counts`` runs the count check on both levels. It prints each level's table, writes the figures to
+``build/eco_counts/LEVEL.json`` and every touched instance with its changes to ``LEVEL.touched.tsv``, and fails
+when a limit is broken, when a DEF is missing or when a line of a COMPONENTS section cannot be read.
+``make eco-counts-base`` runs it on the base against itself, which touches nothing. The self-test
+(``make eco-counts-selftest``) must pass a case with one change of each kind, 7 of 240 instances touched
+(2.92%) and a 4.5 um move. It must fail, each for its own reason alone, a case with 8 touched, a 5.16 um move
+(3.70 um in a straight line), an SLVT share of 25.52%, an XOR made an XNOR, a memory moved by 0.54 um, an
+unreadable component line and a missing file.
+
+Equivalence with the base
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ECO final netlist is proved equal to the frozen base's final netlist of its level by the equivalence
+checker, netlist against netlist, with the kit's slow-corner Liberty as the cell models. Both sides are made of
+the same kit cells and keep their register names, so registers are paired one to one by name. No input is
+held, so the proof covers scan shift and the test ports as well as functional operation, and the scan outputs
+are compared too. Memories are compared at their pins, and at the top so are the four slices, through the ECO
+slice's Liberty view.
+
+The two proofs compose. The slice proof shows that the ECO slice equals the base slice. The top proof shows
+that the ECO top equals the base top wherever their slices agree at the pins, which the slice proof gives. The
+base netlists were compared with the RTL and with their synthesized netlists by the sign-off runs that passed
+them, so each ECO netlist matches the RTL too.
+
+``make slice-eco-equivalence`` and ``make top-eco-equivalence`` run the proofs. A proof may search for 900 s,
+and a run that has not ended after 1200 s is stopped. Only a proof passes. The self-test
+(``make eco-equivalence-selftest``) writes two copies of each base netlist at test time. In one, 20 cells are
+resized, 20 are Vt-swapped and two buffers are inserted, and it must be proved. In the other, one XOR gate is
+made an XNOR, and it must be found unequal.
+
+Sign-off of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configurations of the ECO revision follow the base's, with these differences.
+
+- They include the ECO's locked limits, with the core clock at 1.25 ns.
+- They read the ECO's final DEF and GDS. The synthesized netlist stays the base's, because the logic is frozen.
+- Functional mode reads a constraint file that sets ``core_clock_period`` to 1250 and then reads the base's
+  constraints, so every port budget scales with the period. Scan shift keeps the base's constraints.
+- The top holds the ECO slice through the ECO slice's LEF, Liberty and GDS, and its levels check needs the
+  ECO slice's own sign-off run.
+- A frozen table compares each level with the frozen base's final DEF. It keeps the ports, the logic (where
+  only sizes, buffers, inverter pairs, cloned gates and swaps of like pins may differ), the clock tree, the
+  pins, their order along each edge and the outline. At the top it also keeps every wire on M8 and M9, which
+  carry only the supply grid. No frozen item has an exception.
+
+The supply grid below M8 at the top and the whole grid of the slice share their layers with signal wires, so no
+check compares them with the base. Only the count check guards the memories' and slices' places.
+
+What has been run
+~~~~~~~~~~~~~~~~~
+
+The ECO's own layouts do not exist yet, so none of these checks has judged them. The count check has run on
+the base against itself (0 touched at both levels, slice-20 and top-11 layouts), and both self-tests pass. The
+equivalence proofs have run only on the self-test copies of the base netlists, in 2 to 4 s each. The sign-off
+command has read both ECO configurations, and its constraint check, run on the base slice layout with the ECO
+constraint file, found the 1.25 ns period and the 625 ps port budgets.
+
 Figures that are estimates
 --------------------------
 
