@@ -122,6 +122,15 @@ proc net_class {net} {
       *rst* { return reset }
     }
   }
+
+  # elsewhere: the driver's port or unit
+  lassign $from master name pin
+  if {$master eq "PORT" && $name ne ""} {
+    return "port_[regsub {\[.*} $name {}]"
+  }
+  if {[string match u_* $name]} {
+    return [lindex [split $name .] 0]
+  }
   return other
 }
 

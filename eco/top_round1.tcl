@@ -1,0 +1,9 @@
+# Top ECO, round 1: faster threshold voltages on the cells of the paths that miss 1250 ps, with the ECO
+# slice's views. The swapped cells keep their footprint, so placement and wires stay as they are.
+source $::env(ECO_DIR)/common.tcl
+report_round "before round 1"
+
+repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 10
+report_round "after round 1"
+
+save_round
