@@ -733,24 +733,9 @@ so that both revisions are judged alike. A standard cell is an instance whose LE
 neither a spacer nor a well tap, and whose master does not begin with ``FILLER``, ``DECAP`` or ``TAPCELL``. It
 is SLVT when its master ends in ``_SL``. Memories and slices count on neither side of the fraction.
 
-On the base layouts of runs slice-20 and top-11 the figures are as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 20 20
-
-   * - Level
-     - Base count
-     - Touched allowed
-     - SLVT share of the base
-   * - ``attnpool_slice``
-     - 51,172 (51,168 cells and 4 memories)
-     - 1,535
-     - 3.25% (1,664 cells)
-   * - ``attnpool``
-     - 77,165 (77,145 cells, 16 memories and 4 slices)
-     - 2,314
-     - 16.39% (12,646 cells)
+Every run of the count check prints the base count and the base's own SLVT share, so the allowance follows
+the base layout. The base as first signed off (runs slice-20 and top-11) had 51,172 instances in the slice and
+77,165 at the top, which allow 1,535 and 2,314 touched instances.
 
 ``make eco-counts`` runs the count check on both levels. It prints each level's table, writes the figures to
 ``build/eco_counts/LEVEL.json`` and every touched instance with its changes to ``LEVEL.touched.tsv``, and fails
@@ -804,11 +789,11 @@ check compares them with the base. Only the count check guards the memories' and
 What has been run
 ~~~~~~~~~~~~~~~~~
 
-The ECO's own layouts do not exist yet, so none of these checks has judged them. The count check has run on
-the base against itself (0 touched at both levels, slice-20 and top-11 layouts), and both self-tests pass. The
-equivalence proofs have run only on the self-test copies of the base netlists, in 2 to 4 s each. The sign-off
+The count check has run on the base against itself, with 0 touched at both levels, and both self-tests pass.
+The equivalence proofs have run on the self-test copies of the base netlists, in 2 to 4 s each. The sign-off
 command has read both ECO configurations, and its constraint check, run on the base slice layout with the ECO
-constraint file, found the 1.25 ns period and the 625 ps port budgets.
+constraint file, found the 1.25 ns period and the 625 ps port budgets. No ECO layout of the top existed yet,
+so none of the checks has judged the ECO revision as a whole.
 
 Figures that are estimates
 --------------------------
