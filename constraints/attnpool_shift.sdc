@@ -68,15 +68,18 @@ set_input_delay {*}$fabric_outside -max $shift_budget $ahb_in
 set_output_delay {*}$fabric_outside -min 0 $ahb_out
 set_output_delay {*}$fabric_outside -max $shift_budget $ahb_out
 
-# crossings between the shift clocks
+# crossings between the shift clocks, bounded by one core period of the revision
+if {![info exists core_clock_period]} {
+  set core_clock_period 1298.7
+}
+set crossing_bound $core_clock_period
 # Scan chains never mix clocks, so only the functional crossings join the two trees here. They are bounded
-# as in functional operation, by one base core period.
-set crossing_bound 1298.7
+# as in functional operation, by one core period.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_shift_clk] -to [get_clocks core_shift_clk]
 # The two trees are not balanced against each other, and a functional crossing captures nothing in shift.
 set_false_path -hold -from [get_clocks fabric_shift_clk] -to [get_clocks core_shift_clk]
 # Scan chains never mix clocks, so only the functional crossings join the two trees here. They are bounded
-# as in functional operation, by one base core period.
+# as in functional operation, by one core period.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_shift_clk] -to [get_clocks fabric_shift_clk]
 # The two trees are not balanced against each other, and a functional crossing captures nothing in shift.
 set_false_path -hold -from [get_clocks core_shift_clk] -to [get_clocks fabric_shift_clk]

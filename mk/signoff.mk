@@ -1,15 +1,22 @@
-# Sign-off of both levels: the sign-off command's whole run on each, then the project's own checks on the
-# final layouts. Every step runs, so that one failure does not hide the next; a step that cannot run fails.
+# Sign-off of both levels of both revisions: the sign-off command's whole run on each configuration, then
+# the project's own checks on the final layouts. Every step runs, so that one failure does not hide the
+# next; a step that cannot run fails.
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS := signoff-slice signoff-top flat-timing scan-shift fourstate-reset check-targets slice-clocks top-clocks \
-	flat-timing-selftest scan-shift-selftest fourstate-reset-selftest check-targets-selftest
+# --record writes each run's figures to runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUNS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco
+SIGNOFF_CHECKS := flat-timing flat-timing-eco scan-shift scan-shift-eco fourstate-reset fourstate-reset-netlists \
+	fourstate-reset-eco eco-counts slice-eco-equivalence top-eco-equivalence check-targets slice-clocks top-clocks
+SIGNOFF_SELFTESTS := flat-timing-selftest scan-shift-selftest fourstate-reset-selftest check-targets-selftest \
+	eco-counts-selftest eco-equivalence-selftest
+SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_SELFTESTS)
 
-.PHONY: signoff signoff-slice signoff-top layout
+.PHONY: signoff layout $(SIGNOFF_RUNS)
 
-# every result that sign-off reads, from committed files
-layout: slice-final slice-views top-final
+# every result that sign-off reads, from committed files: the base, then the ECO rounds on it
+layout: slice-final slice-views top-final slice-eco slice-eco-views top-eco
 
 signoff: layout
 	@passed=0; failed=0; failures=""; \
@@ -27,14 +34,22 @@ signoff: layout
 	[ $$failed -eq 0 ]
 
 # Only SIGNOFF PASS passes; an open verdict names the pending items and fails here.
-signoff-slice:
+# $(call signoff_run,CONFIG)
+define signoff_run
 	@mkdir -p $(SIGNOFF_OUT)
-	set -o pipefail; signoff run signoff/attnpool_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/attnpool_slice \
-	  | tee $(SIGNOFF_OUT)/attnpool_slice.log
-	tail -1 $(SIGNOFF_OUT)/attnpool_slice.log | grep -q "^SIGNOFF PASS"
+	set -o pipefail; signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
+	  | tee $(SIGNOFF_OUT)/$(1).log
+	tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q "^SIGNOFF PASS"
+endef
+
+signoff-slice:
+	$(call signoff_run,attnpool_slice)
 
 signoff-top:
-	@mkdir -p $(SIGNOFF_OUT)
-	set -o pipefail; signoff run signoff/attnpool.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/attnpool \
-	  | tee $(SIGNOFF_OUT)/attnpool.log
-	tail -1 $(SIGNOFF_OUT)/attnpool.log | grep -q "^SIGNOFF PASS"
+	$(call signoff_run,attnpool)
+
+signoff-slice-eco:
+	$(call signoff_run,attnpool_slice_eco)
+
+signoff-top-eco:
+	$(call signoff_run,attnpool_eco)

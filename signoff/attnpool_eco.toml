@@ -17,7 +17,7 @@ sdc = ["constraints/attnpool_eco_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/attnpool_shift.sdc"]
+sdc = ["constraints/attnpool_eco_shift.sdc"]
 
 # the ECO slice partition, hardened once and placed four times
 [[macro]]
