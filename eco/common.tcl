@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_FROM).odb eco.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 # clock tree frozen

@@ -4,7 +4,7 @@ source $::env(ECO_DIR)/common.tcl
 report_round "before round 1"
 
 # 20 ps in hand at the slice, for the top's flat timing
-repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 20
+repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -setup_margin 20
 report_round "after round 1"
 
 save_round

@@ -3,7 +3,7 @@
 source $::env(ECO_DIR)/common.tcl
 report_round "before round 1"
 
-repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 10
+repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp -setup_margin 10
 report_round "after round 1"
 
 save_round
