@@ -150,8 +150,8 @@ The last two tables sort the hold, repair and port buffers by the pins at the en
 each buffer through any further added buffers. A buffer counts toward "Memory pins" when a memory pin drives its
 net or is among the pins it drives, and otherwise toward "Slice pins" in the same way. It counts toward "Scan
 inputs" when it drives only scan inputs, toward "Ports" when a port is at either end, and toward "Other logic"
-in every other case. The driver of a buffer is the pin that drives the net at the head of its chain of added
-buffers.
+in every other case. A buffer whose output reaches no pin at all counts toward "No load". The driver of a
+buffer is the pin that drives the net at the head of its chain of added buffers.
 
 .. include:: cell_counts.rst
 
@@ -167,14 +167,21 @@ The differences from the estimates come from the following, each read from the t
 - The history buffer registers every memory output on arrival and each memory pair's write data, two arrays of
   2,048 flops, which with their inverters make it the top's largest unit.
 - Scan itself adds no cells, because each flop is swapped for its scan twin in place after the floorplan.
-- In the slice most hold buffers delay scan-chain hops, each a short wire from one flop's ``QN`` to the next
-  flop's ``SI`` that has almost no delay at the fast corner.
-- The memory inputs take the next share of the slice's hold buffers and the largest share of the top's, where
-  there are several to a net, because the memories ask for 50 ps of hold time plus 8 ps of uncertainty at the
-  fast corner.
+- In the slice the hold buffers are shared about equally by scan-chain hops and by paths from the input ports.
+  A hop is a short wire from one flop's ``QN`` to the next flop's ``SI`` with almost no delay at the fast
+  corner, and the chains are ordered leaf by leaf after the clock tree, so most hops stay within one clock
+  leaf and need no buffer. An input has a minimum delay of zero, and the input registers (``q_data`` above
+  all) are clocked after the register that the port budgets count from, so each such path needs a few
+  buffers.
+- The memories ask for 50 ps of hold time plus 8 ps of uncertainty at the fast corner. At both levels they are
+  clocked ahead of their registers, which leaves the slice's memory inputs with few hold buffers. At the top,
+  where several memory inputs share a net, they still take the largest share.
 - The top's repair buffers sit on long nets on a die that is 63% macros, mainly the history buffer's buses along
-  the memory row, the memory outputs into their arrival registers, and the query and broadcast buses into the
-  slices.
+  the memory row, the loader's write data and the query and broadcast buses into the slices. The router's own
+  buffering against crosstalk is turned off at the top, because it buffered every net into a slice pin although
+  no sign-off limit asked for it.
+- The repair leaves a few inverters in the slice whose outputs drive nothing. They are counted as placed cells
+  and listed under "No load".
 
 Numerics
 --------

@@ -24,8 +24,8 @@ PHYSICAL_KINDS = [
     ("Fill and decap cells", re.compile(r"^FILLER_")),
 ]
 BUFFER_KINDS = ("Hold buffers", "Repair buffers", "Port buffers")
-PLACES = ("memory", "slice", "scan", "port", "logic")
-PLACE_HEADINGS = ("Memory pins", "Slice pins", "Scan inputs", "Ports", "Other logic")
+PLACES = ("memory", "slice", "scan", "port", "logic", "none")
+PLACE_HEADINGS = ("Memory pins", "Slice pins", "Scan inputs", "Ports", "Other logic", "No load")
 LEVEL_LOGIC = "Level logic outside the units"
 
 NETLIST_CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
@@ -294,11 +294,11 @@ def buffer_places(components, nets, directions, masters, kinds):
     by_driver = collections.defaultdict(collections.Counter)
     for name in sorted(buffers):
         served = sink_places(name)
-        if not served:
-            raise CannotCount(f"buffer {name} drives nothing")
         driver = root_driver(name)
         ends = served | {place_of(*driver)}
-        if "memory" in ends:
+        if not served:
+            place = "none"
+        elif "memory" in ends:
             place = "memory"
         elif "slice" in ends:
             place = "slice"
@@ -415,7 +415,7 @@ def main():
             rows.append([f"``{level}``, {kind[0].lower()}{kind[1:]}"] + [number(served[place]) for place in PLACES]
                         + [number(sum(served.values()))])
     lines += list_table("Added buffers by the pins they serve", ["Level and kind", *PLACE_HEADINGS, "All"], rows,
-                        [28, 12, 12, 12, 12, 12, 12])
+                        [28, 10, 10, 10, 10, 10, 10, 12])
 
     columns = [(level, kind) for level in levels for kind in ("Hold buffers", "Repair buffers")]
     labels = {label for level, kind in columns for label in levels[level]["drivers"][kind]}
