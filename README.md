@@ -7,7 +7,7 @@ bags and returns one BF16 vector of 64 dimensions per bag. It is implemented in 
 four times, each slice with four memories of its own. The base revision targets 770 MHz and a later timing
 ECO raises it to 800 MHz.
 
-![Routed top level, run top-11: four slices in the north row and the sixteen history memories in the south row, with the routing up to M4. The buses on M5 to M7, which cover the memory row, are not drawn.](doc/images/attnpool_routed.png)
+![Routed top level, run top-13: four slices in the north row and the sixteen history memories in the south row, with the routing up to M4. The buses on M5 to M7, which cover the memory row, are not drawn.](doc/images/attnpool_routed.png)
 
 ## Targets and measured results
 
