@@ -2,7 +2,7 @@ Girvan-AttnPool integration notes
 =================================
 
 Girvan-AttnPool is delivered as one hard block, ``attnpool``, with its four slices and sixteen history memories
-inside. It is placed once in each compute tile. Its die is 537.03 x 341.28 um (run top-11). It takes
+inside. It is placed once in each compute tile. Its die is 537.03 x 341.28 um (run top-13). It takes
 user-history rows and candidate queries on two AXI4-Stream inputs, returns pooled BF16 vectors on a third, and is
 programmed over AHB-Lite. The block comes in two revisions with the same outline, pins and power grid: the base
 revision at 770 MHz and the ECO revision at 800 MHz. These notes give what the tile must provide and what it gets.
@@ -13,7 +13,7 @@ Pins
 
 Every signal pin is a 24 nm wide, 400 nm long shape on the routing track grid, reaching the die edge, on M4 on
 the west and east edges and on M5 on the south and north edges. The pin scripts place them in the order of the
-table, and the positions below are read off the final DEF of run top-11, in um from the die's south-west corner.
+table, and the positions below are read off the final DEF of run top-13, in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +81,11 @@ reset synchronously. ``hclk`` must also run while the core comes out of reset, b
 configuration from the fabric side.
 
 The insertion delay from each pin to the top's registers is given below, from the clock report of the final
-layout of run top-11, midway between early and late arrival. The slices' registers are reached through each
-slice's ``clk`` pin (250 to 281 ps at the slow corner) and the slice's own tree (mean 306.8 ps, run slice-20),
-so they arrive about 28 ps after the top's.
+layout of run top-13, midway between early and late arrival. The slices' registers are reached through each
+slice's ``clk`` pin (274.9 to 288.0 ps at the slow corner) and the slice's own tree, which takes 283.1 ps on average
+(271.6 to 332.7 ps) from an ideal edge at that pin (run slice-21). They therefore arrive about 20 to 33 ps
+before the mean of the top's registers. The top's registers spread over 188.1 ps at the slow corner, while its
+port registers, which the budgets count from, lie within 82.9 ps (561.8 to 644.7 ps).
 
 .. list-table::
    :header-rows: 1
@@ -97,27 +99,27 @@ so they arrive about 28 ps after the top's.
    * - ``core_clk``
      - slow
      - 9,772
-     - 547.9
-     - 509.8 to 588.1
-     - 78.3
+     - 591.0
+     - 550.2 to 738.2
+     - 188.1
    * - ``core_clk``
      - fast
      - 9,772
-     - 297.8
-     - 272.0 to 324.0
-     - 52.0
+     - 323.1
+     - 301.4 to 375.3
+     - 73.9
    * - ``fabric_clk``
      - slow
      - 189
-     - 230.0
-     - 229.0 to 230.7
-     - 1.7
+     - 215.1
+     - 213.8 to 215.9
+     - 2.1
    * - ``fabric_clk``
      - fast
      - 189
-     - 130.1
-     - 129.0 to 131.1
-     - 2.1
+     - 119.1
+     - 117.8 to 120.0
+     - 2.3
 
 The Liberty views carry the insertion delay as the clock tree paths of ``clk`` and ``hclk`` (see "Hand-off
 views").
@@ -296,7 +298,7 @@ Test
 
 The block has 94 scan chains on ``scan_in`` and ``scan_out``, 20 per slice, 13 on the top's core clock and one on
 the fabric clock. The slice chains hold 548 or 549 flops, the top's core chains 751 or 752 and the fabric chain
-189 (run top-11), so a full load takes 752 shift cycles, 7.5 us at 100 MHz. In shift mode ``scan_en`` and
+189 (run top-13), so a full load takes 752 shift cycles, 7.5 us at 100 MHz. In shift mode ``scan_en`` and
 ``test_mode`` are 1. ``scan_en`` is also the test enable of every clock gate, and ``test_mode`` bypasses the core
 reset synchronizer so that the reset can be driven from ``rst_n`` directly. In functional operation both must be
 held at 0.
@@ -329,11 +331,13 @@ tile's bump plan must put each rail's bumps over its own straps at least this de
      - 70
 
 Sign-off fed the mesh at 1,155 ``VDD`` and 990 ``VSS`` points under these bumps, every 4 um along each strap
-under a pad (floorplan of run top-11). The ``VSS`` straps end 6.25 um lower than the ``VDD`` straps at the
+under a pad (floorplan of run top-13). The ``VSS`` straps end 6.25 um lower than the ``VDD`` straps at the
 north edge, so the top row of ``VSS`` bumps has fewer points.
 
 The static IR drop budget of the block is 2.5% per rail from its bump points to the cells. The chip's own drop up
-to the bumps is outside this budget.
+to the bumps is outside this budget. The drop and power figures below were measured by the sign-off runs of the
+first signed-off base (runs slice-20 and top-11). The frozen base (runs slice-21 and top-13) has not been through
+those runs yet, and its figures will replace these.
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +359,8 @@ to the bumps is outside this budget.
      - 1.24%
      - Sum of the two
 
-On the sustained workload at 770 MHz the block takes 208.7 mW, of which 193.1 mW is in the memories and slices,
-and each slice takes 29.4 mW (the same sign-off runs). The memory figures are specified ones:
+On the sustained workload at 770 MHz the block took 208.7 mW, of which 193.1 mW was in the memories and slices,
+and each slice took 29.4 mW (the same sign-off runs of slice-20 and top-11). The memory figures are specified ones:
 
 .. list-table::
    :header-rows: 1
@@ -421,15 +425,19 @@ The source constraints take their port budgets from a sign-off helper that finds
 the layout. The hand-off constraints are written out with that resolved: each port delay names the register clock
 pin nearest the mean arrival over the slow and fast corners, so the files read without the helper. Driving
 cells are named without a library, so that a session with one corner's libraries finds them. For the ECO
-revision the same source constraints are read with ``core_clock_period`` set to 1250, so the clock and every
-functional budget come out at 1250 ps. In shift mode the crossing bound stays at 1298.7 ps in both revisions,
-because the shift constraints set it alone.
+revision the same source constraints are read with ``core_clock_period`` set to 1250, so the clock, every
+functional budget and the crossing bound of both modes come out at 1250 ps.
 
-The base views were built by ``make handoff-base`` from the layouts of runs slice-20 and top-11 in about a minute
-on 4 threads, and a second build gave the same checksums for every file. The slice's LEF and its three Liberty views came out byte for byte equal to the views that the top was
-built with. In every view of both levels, each clock-to-output arc and each setup-plus-hold window is longer at
-slow than at typical and longer at typical than at fast. The top's main figures, at the smallest slew and load
-of the tables, are:
+The views of both revisions were built by ``make handoff`` in about two minutes on 4 threads, the base from
+runs slice-21 and top-13 and the ECO revision from runs slice-eco-1 and top-eco-1. A second build of the base
+and of the ECO slice gave the same checksums for every file. Each slice's LEF and three Liberty views came out
+byte for byte equal to the views that the top of its revision was built with, and the ECO top's LEF equals the
+base top's. In every view of both levels and both revisions, each clock-to-output arc and each
+setup-plus-hold window is longer at slow than at typical and longer at typical than at fast. This was compared
+at every table entry where the three corners' tables have the same indices, and at the smallest slew and load
+where they do not. The top's ``rst_n`` arc is a setup bound alone, with no window, and is left out of that
+comparison. The top's main figures, at the smallest slew and load of the tables, are the same in both
+revisions to 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -439,35 +447,41 @@ of the tables, are:
      - typ
      - fast
    * - ``clk`` tree path, shortest to longest
-     - 466.9 to 580.4
-     - 333.6 to 414.1
-     - 256.5 to 327.7
+     - 362.8 to 718.3
+     - 277.8 to 501.3
+     - 227.5 to 374.9
    * - ``hclk`` tree path, shortest to longest
-     - 197.2 to 206.5
-     - 145.4 to 153.1
-     - 115.2 to 122.2
+     - 168.2 to 188.4
+     - 124.4 to 138.9
+     - 98.8 to 110.1
    * - ``clk`` to ``res_*``
-     - 634.7 to 700.3
-     - 453.1 to 496.7
-     - 349.5 to 382.2
+     - 671.9 to 757.9
+     - 483.5 to 540.0
+     - 375.6 to 415.2
    * - ``clk`` to ``hist_tready``, ``cand_tready``
-     - 838.7, 869.2
-     - 587.2, 610.9
-     - 444.4, 463.9
+     - 811.0, 852.1
+     - 564.6, 594.8
+     - 425.6, 447.7
    * - ``hclk`` to ``ahb_hrdata``
-     - 460.6 to 571.6
-     - 324.0 to 404.7
-     - 245.2 to 310.6
+     - 483.7 to 556.9
+     - 335.7 to 390.9
+     - 250.2 to 298.1
    * - Minimum period of ``clk``
-     - 1179.1
-     - 858.6
-     - 707.5
+     - 1072.6
+     - 770.3
+     - 716.0
 
 The hand-off functional constraints of the base slice were read once into OpenSTA with the slice's netlist and
-slow SPEF. They gave the same worst setup and hold slack as the source constraints, and port paths within
-0.3 ps. The ECO rules were run once with the base layouts standing in for the ECO ones, which wrote the 1250 ps
-constraints shown above. The LEF and Liberty views have not been used in a tile, and the ECO views are built only
-once the ECO layouts exist.
+slow SPEF, on run slice-20. They gave the same worst setup and hold slack as the source constraints, and port
+paths within 0.3 ps. That comparison has not been repeated on run slice-21.
+
+The ECO slice's slow view was timed alone in OpenSTA at 1250 ps, with the slice's port budgets of half a
+period on each side counted from its reference register, which the view reaches 283.0 ps after the ``clk`` pin.
+Every port meets setup, the worst input (``q_data[120]``) by 169.5 ps and the worst output (``r_data[28]``) by
+181.0 ps, and in the fast view every port meets hold, the worst (``bc_key_data[49]``) by 29.5 ps. The same two
+ports timed on the ECO slice's own netlist and parasitics, in its own constraints, keep 130.5 and 126.9 ps. The
+view thus reads 39 and 54 ps more slack there than the netlist, so flat timing stays the reference for paths
+across a slice's edge. The LEF and Liberty views have not been used in a tile.
 
 ECO revision
 ------------
@@ -480,11 +494,14 @@ touches at most 3% of the instances of a level over all rounds, and keeps the SL
 or less (*Girvan-AttnPool specification*, section "ECO provisions"). The slice ECO is made once and serves all
 four placements.
 
-The base slice's slow view gives a minimum period of 1265.4 ps (``make handoff-base``), above the ECO's
-1250 ps. Flat timing of the base layout of run top-11 at 1250 ps misses setup by 15.4 ps, mostly inside the
-slices, and that is what the ECO must close.
+The base slice's slow view gives a minimum period of 1251.1 ps (run slice-21), just above the ECO's 1250 ps.
+Flat timing of the frozen base at 1250 ps misses setup by 1.1 ps on eight endpoints, the same two registers of
+the bag normalizer in each slice, and that is what the ECO must close. The first round (runs slice-eco-1 and
+top-eco-1) swapped the threshold voltage of 37 slice cells within their footprints and changed no cell of the
+top. The ECO slice's slow view then gives a minimum period of 1229.9 ps, and flat timing of the ECO revision
+passes at 1250 ps (run record "Timing ECO, round 1: threshold swaps at 800 MHz").
 
-The ECO's counts are measured on its final layouts and filled in here.
+The counts below are read off the final DEFs of both revisions by ``make eco-counts``.
 
 .. list-table::
    :header-rows: 1
@@ -492,18 +509,18 @@ The ECO's counts are measured on its final layouts and filled in here.
    * - Level
      - Instances touched (limit 3%)
      - Largest displacement (limit 5 um)
-     - SLVT share, base (runs slice-20, top-11)
+     - SLVT share, base (runs slice-21, top-13)
      - SLVT share, ECO (limit 25%)
    * - ``attnpool_slice``
-     - to be measured
-     - to be measured
-     - 3.3%
-     - to be measured
+     - 37 of 46,210 (0.08%)
+     - 0 um
+     - 3.78%
+     - 3.81%
    * - ``attnpool``
-     - to be measured
-     - to be measured
-     - 16.4%
-     - to be measured
+     - 0 of 41,812 (0.00%)
+     - 0 um
+     - 2.59%
+     - 2.59%
 
 Estimated figures
 -----------------
