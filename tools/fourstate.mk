@@ -17,3 +17,41 @@ fourstate-reset-selftest:
 	fi
 	grep "^attnpool_slice unknown: FAIL" $(FOURSTATE_OUT)/selftest/check.log
 	grep "^ERROR: .*st_results is unknown at clk cycle 1 after the reset" $(FOURSTATE_OUT)/selftest/attnpool_slice.unknown.log
+
+# Final netlists of both levels, the top with the slice netlist inside, base and ECO revisions
+FOURSTATE_NETLIST_OUT = $(BUILD)/fourstate_netlists
+FOURSTATE_ECO_OUT = $(BUILD)/fourstate_eco
+FOURSTATE_NETLIST_CASE := tests/cases/fourstate/slice_netlist_undriven_counter.txt
+fourstate_netlists = --netlist attnpool_slice=$(1) --netlist attnpool=$(2)
+
+.PHONY: fourstate-reset-netlists fourstate-reset-eco fourstate-reset-netlist-selftest
+
+fourstate-reset-netlists:
+	tools/fourstate-reset.sh --out $(FOURSTATE_NETLIST_OUT) \
+	  $(call fourstate_netlists,$(SLICE_FINAL)/attnpool_slice.v,$(TOP_BUILD)/final/attnpool.v) attnpool attnpool_slice
+
+fourstate-reset-eco:
+	tools/fourstate-reset.sh --out $(FOURSTATE_ECO_OUT) \
+	  $(call fourstate_netlists,$(ECO_SLICE_NETLIST),$(ECO_TOP_NETLIST)) attnpool attnpool_slice
+
+# The check must fail the base slice netlist with the case's flops on an undriven D, and name the output.
+# The edit must reach exactly the flops that the case counts, or the self-test cannot run.
+fourstate-reset-netlist-selftest:
+	@mkdir -p $(FOURSTATE_NETLIST_OUT)/selftest
+	@register=$$(awk '$$1 == "register" {print $$2}' $(FOURSTATE_NETLIST_CASE)); \
+	flops=$$(awk '$$1 == "flops" {print $$2}' $(FOURSTATE_NETLIST_CASE)); \
+	edited=$$(REGISTER=$$register perl -0pe \
+	  '$$count += s/(\\\Q$$ENV{REGISTER}\E\[\d+\]\S* +\([^;]*?\.D\()[^)]*\)/$${1}undriven_d)/g; END { print STDERR $$count }' \
+	  $(SLICE_FINAL)/attnpool_slice.v 2>&1 > $(FOURSTATE_NETLIST_OUT)/selftest/attnpool_slice.v); \
+	if [ -z "$$register" ] || [ "$$edited" != "$$flops" ]; then \
+	  echo "the case's register $$register has $${edited:-no} flops in the netlist, not $$flops"; exit 1; \
+	fi
+	@if tools/fourstate-reset.sh --out $(FOURSTATE_NETLIST_OUT)/selftest --seeds 1 \
+	    --netlist attnpool_slice=$(FOURSTATE_NETLIST_OUT)/selftest/attnpool_slice.v attnpool_slice \
+	    > $(FOURSTATE_NETLIST_OUT)/selftest/check.log; then \
+	  cat $(FOURSTATE_NETLIST_OUT)/selftest/check.log; echo "the reset-state check passed a netlist with an unknown counter"; \
+	  exit 1; \
+	fi
+	grep "^attnpool_slice unknown: FAIL" $(FOURSTATE_NETLIST_OUT)/selftest/check.log
+	grep "^ERROR: .*st_results is unknown at clk cycle 1 after the reset" \
+	  $(FOURSTATE_NETLIST_OUT)/selftest/attnpool_slice.unknown.log
