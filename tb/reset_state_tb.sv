@@ -142,7 +142,11 @@ module reset_state_tb import attnpool_pkg::*; import reset_check_pkg::*; ();
   bit cand_ready_seen = 1'b0;
   bit checking = 1'b1;
 
+  // A netlist carries the last flop of each scan chain on scan_out, which the RTL ties low.
+  bit scan_chains = 1'b0;
+
   initial begin
+    scan_chains = $test$plusargs("scan_chains");
     tally.add("hist_tready", CONTROL, "low in reset, rises within 128 cycles, stays high");
     tally.add("cand_tready", CONTROL, "low in reset, rises within 128 cycles, stays high");
     tally.add("res_tvalid", CONTROL, "low");
@@ -152,7 +156,7 @@ module reset_state_tb import attnpool_pkg::*; import reset_check_pkg::*; ();
     tally.add("ahb_hreadyout", CONTROL, "high");
     tally.add("ahb_hresp", CONTROL, "low (OKAY)");
     tally.add("ahb_hrdata", DATA, "register value in a read data phase");
-    tally.add("scan_out", DATA, "tied low in the RTL");
+    tally.add("scan_out", DATA, scan_chains ? "last flop of each chain" : "tied low in the RTL");
   end
 
   // The three stream handshakes come from registers that the reset clears at its first clk edge.
@@ -196,7 +200,7 @@ module reset_state_tb import attnpool_pkg::*; import reset_check_pkg::*; ();
       tally.expect_value("cand_tready", cand_ready_seen || core_cycle < READY_CYCLES, when, "high");
 
       tally.expect_value("res_tvalid", res_tvalid === 1'b0, when, "low");
-      tally.expect_value("scan_out", scan_out === '0, when, "low");
+      if (!scan_chains) tally.expect_value("scan_out", scan_out === '0, when, "low");
     end
   end
 

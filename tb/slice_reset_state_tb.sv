@@ -94,12 +94,16 @@ module slice_reset_state_tb import attnpool_pkg::*; import reset_check_pkg::*; (
 
   bit checking = 1'b1;
 
+  // A netlist carries the last flop of each scan chain on scan_out, which the RTL ties low.
+  bit scan_chains = 1'b0;
+
   initial begin
+    scan_chains = $test$plusargs("scan_chains");
     tally.add("r_valid", CONTROL, "low");
     tally.add("st_results", CONTROL, "zero");
     tally.add("st_nan", CONTROL, "low");
     tally.add("r_data", DATA, "known with r_valid");
-    tally.add("scan_out", DATA, "tied low in the RTL");
+    tally.add("scan_out", DATA, scan_chains ? "last flop of each chain" : "tied low in the RTL");
   end
 
   always @(negedge clk) begin
@@ -114,7 +118,7 @@ module slice_reset_state_tb import attnpool_pkg::*; import reset_check_pkg::*; (
       tally.expect_value("r_valid", r_valid === 1'b0, when, "low");
       tally.expect_value("st_results", st_results === 4'd0, when, "zero");
       tally.expect_value("st_nan", st_nan === 1'b0, when, "low");
-      tally.expect_value("scan_out", scan_out === '0, when, "low");
+      if (!scan_chains) tally.expect_value("scan_out", scan_out === '0, when, "low");
     end
   end
 
