@@ -8,10 +8,13 @@ SCAN_SHIFT := python3 scripts/scan_shift.py --models models --jobs $(SCAN_THREAD
 SCAN_SLICE_SETTINGS := --top attnpool_slice --clock clk --hold scan_en=1 --hold rst_n=1
 SCAN_TOP_SETTINGS := --top attnpool --clock clk --clock hclk --hold scan_en=1 --hold test_mode=1 --hold rst_n=1 \
 	--hold ahb_hresetn=1
+SCAN_ECO_OUT := $(BUILD)/scan_eco
+SCAN_ECO_SLICE_NETLIST ?= $(slice_ECO_FINAL)/attnpool_slice.v
+SCAN_ECO_TOP_NETLIST ?= $(top_ECO_FINAL)/attnpool.v
 SCAN_BROKEN_CASE := tests/cases/scan_shift/slice_bypass.txt
 SCAN_BROKEN_CHAIN = $(shell awk '$$1 == "chain" {print $$2}' $(SCAN_BROKEN_CASE))
 
-.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-selftest
+.PHONY: scan-shift scan-shift-eco scan-shift-slice scan-shift-top scan-shift-selftest
 
 # Both levels run one after the other, each on its own threads, and a failure of the first does not hide the second.
 scan-shift:
@@ -19,6 +22,11 @@ scan-shift:
 	$(MAKE) --no-print-directory scan-shift-slice || status=1; \
 	$(MAKE) --no-print-directory scan-shift-top || status=1; \
 	exit $$status
+
+# the ECO revision's netlists through the same steps, in a folder of their own
+scan-shift-eco:
+	@$(MAKE) --no-print-directory scan-shift SCAN_OUT=$(SCAN_ECO_OUT) SCAN_SLICE_NETLIST=$(SCAN_ECO_SLICE_NETLIST) \
+	  SCAN_TOP_NETLIST=$(SCAN_ECO_TOP_NETLIST)
 
 scan-shift-slice:
 	@mkdir -p $(SCAN_OUT)
