@@ -31,9 +31,16 @@ list and keeps each cell's footprint.
 Top (``top-eco-1``)
 -------------------
 
-With the ECO slice's views, the base top met 1250 ps by 39.4 ps at the slow corner and hold by 3.1 ps at
-the fast one, in the flow's timing. The round found nothing to repair and changed no cell. The top's own
-paths are mostly port and wire paths, whose budgets scale with the period.
+With the ECO slice's views, the base top met 1250 ps by 39.4 ps at the slow corner in the flow's timing,
+and by 40.6 ps in sign-off's (quick run of the slack check). Its worst paths run from ``res_tready`` into
+the output stage, with the hold buffers that the base put there, and a first version of the round that
+allowed threshold swaps and sizing there changed one cell for no gain. A round that changes nothing leaves
+sign-off's frozen check without a layout to compare ("frozen.start is the final layout itself"), so the
+round now mends the top's one thin hold end instead. At the fast corner ``u_hist_loader.in_valid`` kept 3.1
+ps of hold. An ``HB1xp67`` delay cell now stands ahead of its pin, placed by the tool and legalized with every
+other cell locked. Its two nets were routed again with 0 violations, and the worst hold slack at the fast
+corner is then 4.9 ps. The router's own hold repair, tried first with margins of 8 and 4 ps, padded 1,090
+and 669 ends that met, which would have spent most of the 3% allowance.
 
 Before and after
 ----------------
@@ -55,12 +62,12 @@ Before and after
      - +7.3
      - +7.3
      - +3.1
-     - +3.1
+     - +4.9
    * - Instances touched
      - 
      - 37 of 46,210 (0.08%)
      - 
-     - 0 of 41,812
+     - 1 of 41,812 (one added)
    * - Largest displacement
      - 
      - 0 um
@@ -74,5 +81,6 @@ Before and after
 
 Flat timing of the ECO revision (``make flat-timing-eco``: the ECO top with each slice copy's ECO
 parasitics, at 1250 ps) passes in both modes at both corners, with setup +20.1 ps at the slow corner and hold
-+6.1 ps at the fast one in functional operation. The equivalence checker proves each level's ECO netlist
-equal to its frozen netlist (``make slice-eco-equivalence top-eco-equivalence``, 2 s each).
++8.0 ps at the fast one in functional operation. The equivalence checker proves each level's ECO netlist
+equal to its frozen netlist (``make slice-eco-equivalence top-eco-equivalence``, 2 s each), and sign-off's
+frozen check passes at both levels (quick runs: 6 of 6 items in the slice, 8 of 8 at the top).

@@ -34,4 +34,4 @@ slice-21 scan chains by clock leaf; memories 70 ps early; HB delay cells,final G
 top-12 crosstalk guard off; memories 70 ps early; views of slice-20,route,-16.0,,7.7,,0,
 top-13 as top-12 with the views of slice-21 and HB delay cells,final GDS,44.8,0,8.8,966,0,6169
 slice-eco-1 threshold swaps on 37 cells at 1250 ps,final GDS,20.1,0,7.3,143,0,7835
-top-eco-1 views of slice-eco-1; no cell changed at 1250 ps,final GDS,39.4,0,3.1,966,0,6169
+top-eco-1 views of slice-eco-1; one delay cell for hold at 1250 ps,final GDS,39.4,0,4.9,966,0,6169
