@@ -9,9 +9,10 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 SIGNOFF_CHECKS := flat-timing flat-timing-eco scan-shift scan-shift-eco fourstate-reset fourstate-reset-netlists \
 	fourstate-reset-eco eco-counts slice-eco-equivalence top-eco-equivalence check-targets slice-clocks top-clocks
-SIGNOFF_SELFTESTS := flat-timing-selftest scan-shift-selftest fourstate-reset-selftest check-targets-selftest \
-	eco-counts-selftest eco-equivalence-selftest
-SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_SELFTESTS)
+SIGNOFF_SELFTESTS := flat-timing-selftest scan-shift-selftest fourstate-reset-selftest fourstate-reset-netlist-selftest \
+	check-targets-selftest eco-counts-selftest eco-equivalence-selftest
+# the project's checks first, since they take minutes and the sign-off runs hours
+SIGNOFF_STEPS := $(SIGNOFF_CHECKS) $(SIGNOFF_SELFTESTS) $(SIGNOFF_RUNS)
 
 .PHONY: signoff layout $(SIGNOFF_RUNS)
 
