@@ -497,8 +497,8 @@ four placements.
 The base slice's slow view gives a minimum period of 1251.1 ps (run slice-21), just above the ECO's 1250 ps.
 Flat timing of the frozen base at 1250 ps misses setup by 1.1 ps on eight endpoints, the same two registers of
 the bag normalizer in each slice, and that is what the ECO must close. The first round (runs slice-eco-1 and
-top-eco-1) swapped the threshold voltage of 37 slice cells within their footprints and changed no cell of the
-top. The ECO slice's slow view then gives a minimum period of 1229.9 ps, and flat timing of the ECO revision
+top-eco-1) swapped the threshold voltage of 37 slice cells within their footprints, and put one delay cell
+ahead of the top register with the least hold slack. The ECO slice's slow view then gives a minimum period of 1229.9 ps, and flat timing of the ECO revision
 passes at 1250 ps (run record "Timing ECO, round 1: threshold swaps at 800 MHz").
 
 The counts below are read off the final DEFs of both revisions by ``make eco-counts``.
@@ -517,7 +517,7 @@ The counts below are read off the final DEFs of both revisions by ``make eco-cou
      - 3.78%
      - 3.81%
    * - ``attnpool``
-     - 0 of 41,812 (0.00%)
+     - 1 of 41,812 (0.00%), one cell added
      - 0 um
      - 2.59%
      - 2.59%
