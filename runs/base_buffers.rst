@@ -130,7 +130,7 @@ Before and after
      - ``slice-21``
    * - Synthesized cells
      - 21,642
-     - 21,642
+     - 21,635
      - 38,449
      - 38,449
    * - Placed standard cells
@@ -159,7 +159,8 @@ Before and after
      - +43.6 / +3.8 (sign-off)
      - +47.6 / +10.7
 
-The top's placed cells are now 1.93 times its synthesized count. In ``top-13`` the largest classes left are
+The top's placed cells are now 1.93 times its synthesized count. Its synthesis reads the slice's timing view,
+so the new slice gave it 21,635 cells against 21,642. In ``top-13`` the largest classes left are
 the candidate dealer (3,481 buffers, most of them hold buffers on ``cand_tdata``, whose registers are clocked
 late like the slice's ``q_data`` ones), the memory inputs (3,379, mostly setup buffers on the long
 write-data nets along the memory row) and the history buffer (2,584).
