@@ -251,6 +251,66 @@ must fail on a bad input.
      - func: setup +17.6 ps (slow), hold +7.9 ps (fast); shift: +551.1 and +7.9 ps. Self-test: a 600 ps
        clock, a missing and a cut SPEF, an unknown cell.
 
+The reset-state check also runs on the final netlists, where the reset reaches each register through the
+synthesized logic, the scan multiplexers and the clock gates. ``make fourstate-reset-netlists`` takes the
+base revision and ``make fourstate-reset-eco`` the ECO revision, each with the same benches and runs as on the
+RTL and with ``scan_en`` and ``test_mode`` held low. The top runs with the slice netlist in each of its four
+slice instances. The cells are the kit's own simulation models with timing off, so the runs are zero-delay,
+and in the four-state run every flop, clock gate latch and memory word starts unknown. The kit has models for
+its RVT cells only, and the LVT and SLVT cells are simulated with the same function.
+
+In a netlist ``scan_out`` is driven by the last flop of each chain, which the RTL ties low. The benches take
+``+scan_chains`` on the netlists and then count ``scan_out`` as data without requiring it to be low. The
+netlist self-test (``make fourstate-reset-netlist-selftest``) leaves the D input of the four flops of the
+slice's result counter undriven in a copy of the base slice netlist, and the check must fail on
+``st_results``.
+
+``make scan-shift-eco`` runs the scan shift on the ECO netlists, in an output folder of its own. The base
+revision's netlists are those of runs ``slice-21`` and ``top-13``. The ECO netlists are those of the first
+ECO round, with 37 threshold swaps in the slice and one hold buffer at the top. The runs below were made at
+commit ``59b633c``, one after another, the reset checks on 2 simulator threads and the scan shift with 4
+compile jobs. The base scan shift was run with ``SCAN_OUT`` set to another folder, so that the results of run
+``top-11`` stay in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``make fourstate-reset-netlists`` (base)
+     - 9 of 9 runs pass
+     - 246 s
+   * - ``make fourstate-reset-eco``
+     - 9 of 9 runs pass
+     - 223 s
+   * - ``make fourstate-reset-netlist-selftest``
+     - Fails as required: ``st_results`` unknown from the first cycle, and not zero from the random start
+     - 6 s
+   * - ``make scan-shift`` (base)
+     - 20 of 20 slice chains, 94 of 94 top chains
+     - 662 s
+   * - ``make scan-shift-eco``
+     - 20 of 20 slice chains, 94 of 94 top chains
+     - 617 s
+
+Each top run from a random start takes 64 to 90 s, because the simulator runs a two-state start at plain pace
+in this release. The runs from unknown values take under 2 s at the top and 0.5 s for the slice. No run came
+near the 600 s limit, so the netlists run with the same three seeds as the RTL. Most of the scan shift's time
+goes to compiling the top's netlists in Verilator (450 to 500 s).
+
+No control output was unknown in any netlist run, so no unknown had to be traced to a register or to the cell
+models. The kit's flop and clock gate models gave no pessimism that reached a control output, and
+``cand_tready`` and ``hist_tready`` rise in the same cycles as in the RTL in every run (18 and 19 cycles after
+the core reset, 47 and 48 with the late fabric reset).
+
+From the unknown start ``res_tdata``, ``r_data`` and ``scan_out`` stay unknown through the window, which their
+rules allow. The valid of each data bus stays low, and at least one chain ends in a register that has no
+reset. Slice chain 7, for example, ends in ``u_value_lanes.p1_exponent[12]``, a pipeline register. All three
+are known in the two-state runs.
+
+The netlist runs are zero-delay, so they show neither timing nor glitches on the gated clocks.
+
 Limits of the bench
 -------------------
 
