@@ -11,6 +11,10 @@ synth = "build/attnpool/synth/attnpool.v"
 def = "build/attnpool_eco/final/attnpool.def"
 gds = "build/attnpool_eco/final/attnpool.gds"
 
+# The workload runs at the ECO period, so that power and drop are those of 800 MHz.
+[power]
+workload = "test=workload +period_ns=1.25"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/attnpool_eco_func.sdc"]

@@ -8,6 +8,10 @@ synth = "build/attnpool_slice/synth/attnpool_slice.v"
 def = "build/attnpool_slice_eco/final/attnpool_slice.def"
 gds = "build/attnpool_slice_eco/final/attnpool_slice.gds"
 
+# The workload runs at the ECO period, so that power and drop are those of 800 MHz.
+[power]
+workload = "test=workload +period_ns=1.25"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/attnpool_slice_eco_func.sdc"]
