@@ -335,9 +335,8 @@ under a pad (floorplan of run top-13). The ``VSS`` straps end 6.25 um lower than
 north edge, so the top row of ``VSS`` bumps has fewer points.
 
 The static IR drop budget of the block is 2.5% per rail from its bump points to the cells. The chip's own drop up
-to the bumps is outside this budget. The drop and power figures below were measured by the sign-off runs of the
-first signed-off base (runs slice-20 and top-11). The frozen base (runs slice-21 and top-13) has not been through
-those runs yet, and its figures will replace these.
+to the bumps is outside this budget. The drop and power figures below were measured by the release sign-off runs of both
+revisions (run record "Release 1.0: sign-off of both revisions from a clean checkout").
 
 .. list-table::
    :header-rows: 1
@@ -348,19 +347,19 @@ those runs yet, and its figures will replace these.
      - Run
    * - Slice, inside its own grid
      - 0.8%
-     - 0.475% (3.3 mV)
-     - Sign-off at commit ``5a508e1``, run slice-20
+     - 0.381% (2.7 mV) at 770 MHz; 0.396% at 800 MHz
+     - Commit ``33b1d45``, run slice-21; commit ``d1f7f9b``, run slice-eco-1
    * - Top, from the bumps to the slices and cells
      - 1.7%
-     - 0.766% (5.4 mV)
-     - Sign-off at commit ``5bb4a8a``, run top-11
+     - 0.757% at 770 MHz; 0.780% at 800 MHz
+     - Commit ``33b1d45``, run top-13; commit ``d1f7f9b``, run top-eco-1
    * - Both, per rail
      - 2.5%
-     - 1.24%
+     - 1.14% at 770 MHz; 1.18% at 800 MHz
      - Sum of the two
 
-On the sustained workload at 770 MHz the block took 208.7 mW, of which 193.1 mW was in the memories and slices,
-and each slice took 29.4 mW (the same sign-off runs of slice-20 and top-11). The memory figures are specified ones:
+On the sustained workload at 770 MHz the block took 204.6 mW and each slice 29.4 mW; at 800 MHz each slice took
+30.2 mW and the block 209.6 mW (the same release runs). The memory figures are specified ones:
 
 .. list-table::
    :header-rows: 1

@@ -233,23 +233,24 @@ must fail on a bad input.
 
    * - Check
      - What it does
-     - Result on the signed-off layout (run ``top-11``)
+     - Result in the release run (commit ``33b1d45``, runs slice-21 and top-13)
    * - Reset state (``make fourstate-reset``)
      - Resets each level for the contract's minimum lengths with idle, known inputs, in four states from
        unknown values and from three random two-state starts, and samples every control output for 200 core
        cycles; data buses count only while their valid is high. The top's registers are read back.
-     - Passes at both levels (9 runs). It found ``res_tlast`` and ``res_tuser`` unknown after reset, which
-       the output stage now resets. Self-test: a slice whose result counter has no reset.
+     - Passes at both levels (9 runs), on the RTL and on the final netlists of both revisions. It found
+       ``res_tlast`` and ``res_tuser`` unknown after reset, which the output stage now resets. Self-test: a slice whose result counter has no reset.
    * - Scan shift (``make scan-shift``)
      - Counts each chain's flops and inversions in the final netlist, shifts a random sequence through every
        chain in Verilator, and passes a chain only if its measured delay and polarity equal the count.
-     - 20 of 20 slice chains; 94 of 94 top chains, with the slice netlist inside the top. Self-test: one
-       flop of slice chain 7 bypassed.
+     - 20 of 20 slice chains; 94 of 94 top chains, with the slice netlist inside the top, in both revisions.
+       Self-test: one flop of slice chain 7 bypassed.
    * - Flat timing (``make flat-timing``)
      - Times the top with each slice copy from the slice's own final netlist and parasitics, one session for
        each mode and corner, and fails on a negative slack or a net without parasitics.
-     - func: setup +17.6 ps (slow), hold +7.9 ps (fast); shift: +551.1 and +7.9 ps. Self-test: a 600 ps
-       clock, a missing and a cut SPEF, an unknown cell.
+     - func: setup +47.6 ps (slow), hold +6.1 ps (fast); shift: +869.5 and +6.1 ps. The ECO revision at
+       1250 ps (``make flat-timing-eco``): func +20.1 and +8.0 ps; shift +820.8 and +8.0 ps. Self-test: a
+       600 ps clock, a missing and a cut SPEF, an unknown cell.
 
 The reset-state check also runs on the final netlists, where the reset reaches each register through the
 synthesized logic, the scan multiplexers and the clock gates. ``make fourstate-reset-netlists`` takes the
