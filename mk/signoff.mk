@@ -4,7 +4,8 @@
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 4
-# --record writes each run's figures to runs/signoff.csv, --release applies the release bars
+# --record writes each run's figures to runs/signoff.csv, --release applies the release bars; the command takes
+# the two in runs of their own
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 SIGNOFF_CHECKS := flat-timing flat-timing-eco scan-shift scan-shift-eco fourstate-reset fourstate-reset-netlists \

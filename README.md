@@ -14,8 +14,9 @@ the routed base raises it to 800 MHz.
 Release 1.0 holds both revisions of both levels: the base at 770 MHz (`attnpool_slice`, `attnpool`) and the
 timing ECO at 800 MHz (`attnpool_slice_eco`, `attnpool_eco`). From a clean checkout, `make signoff` rebuilt
 all four layouts and passed every project check of both revisions, and the sign-off command's whole runs give
-SIGNOFF PASS on all four configurations. Each configuration was also run with `--release`: `attnpool_slice` and `attnpool_slice_eco` give SIGNOFF PASS under the release bars, and the release runs of the two tops had not finished when this was written. The figures
-come from commits `33b1d45` (base) and `d1f7f9b` (ECO). One target stays open, the slice's hold buffers
+SIGNOFF PASS on all four configurations. Each configuration was also run with `--release`: `attnpool_slice`
+and `attnpool_slice_eco` give SIGNOFF PASS under the release bars, and the release runs of the two tops had
+not finished when this was written. The figures come from commits `33b1d45` (base) and `d1f7f9b` (ECO). One target stays open, the slice's hold buffers
 (2,235 against under 2,000), and stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
@@ -55,7 +56,7 @@ Outlines, frozen with the RTL:
 | Level | Die (um) | Core (um) | Core area | Utilization that sized it |
 |---|---|---|---|---|
 | `attnpool_slice` | 113.184 x 203.580 (23,042 um2) | 111.024 x 201.420 | 22,362 um2 | 53% of the free area (52.6% measured at the scan netlist) |
-| `attnpool` | 537.030 x 341.280 (183,277 um2) | 534.870 x 339.120 | 181,385 um2 | set by the slice row and the memory row |
+| `attnpool` | 537.030 x 341.280 (183,278 um2) | 534.870 x 339.120 | 181,385 um2 | set by the slice row and the memory row |
 
 ## Freeze points
 
@@ -94,7 +95,9 @@ Known limits of what was run: the sign-off command's DRC checks a drawn sample o
 and does not judge the rules that the kit's stock blocks break too; the memories have typical-only views, so
 timing through them, their power and the drop are estimates; ASAP7 has one extraction rules file, so the
 SPEF of each corner holds the same parasitics; the top's clock skew between registers is 194 ps at the slow
-corner (port registers within 41.5 ps of the mean).
+corner (port registers within 41.5 ps of the mean), and its worst hold slack, +1.9 ps, is a scan hop behind one
+of the history buffer's clock gates; the router picks the `HB1xp67` delay cell as its port buffer, since it is
+the smallest buffer that the layout may use.
 
 ## Layout of the repository
 
@@ -129,8 +132,9 @@ reset and target checks.
 `make layout` builds every layout from the committed files: the slice to GDS and its views, the top to GDS,
 then the ECO rounds on both (`make slice-eco`, `make slice-eco-views`, `make top-eco`). `make signoff` builds
 them and runs the project's checks of both revisions, then the sign-off command's whole run on
-`attnpool_slice`, `attnpool`, `attnpool_slice_eco` and `attnpool_eco`; `SIGNOFF_FLAGS="--record --release"`
-passes those options to each run. Only SIGNOFF PASS counts as signed off. `make handoff` writes the hand-off
+`attnpool_slice`, `attnpool`, `attnpool_slice_eco` and `attnpool_eco`. `SIGNOFF_FLAGS=--record` writes each
+run's figures to `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars; the command takes
+the two in runs of their own. Only SIGNOFF PASS counts as signed off. `make handoff` writes the hand-off
 views of both revisions into `build/handoff/` (see the integration notes).
 
 Measured times on this machine: `make layout` 6.3 minutes from a clean checkout; the project's checks of
