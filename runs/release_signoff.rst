@@ -71,9 +71,9 @@ Results
      - SIGNOFF PASS, 30 checks, 56 min
    * - Release run (``--release``)
      - SIGNOFF PASS, 29 checks
-     - not finished when this record was written
+     - SIGNOFF PASS, 30 checks, 54 min
      - SIGNOFF PASS, 30 checks
-     - not finished when this record was written
+     - SIGNOFF PASS, 31 checks, 56 min
    * - Period
      - 1298.7 ps
      - 1298.7 ps
