@@ -15,8 +15,9 @@ Release 1.0 holds both revisions of both levels: the base at 770 MHz (`attnpool_
 timing ECO at 800 MHz (`attnpool_slice_eco`, `attnpool_eco`). From a clean checkout, `make signoff` rebuilt
 all four layouts and passed every project check of both revisions, and the sign-off command's whole runs give
 SIGNOFF PASS on all four configurations. Each configuration was also run with `--release`, and all four give
-SIGNOFF PASS under the release bars (29, 30, 30 and 31 checks). The figures come from commits `33b1d45` (base) and `d1f7f9b` (ECO). One target stays open, the slice's hold buffers
-(2,235 against under 2,000), and stands in `signoff/pending` with its figure.
+SIGNOFF PASS under the release bars (29, 30, 30 and 31 checks). The figures come from commits `33b1d45` (base)
+and `d1f7f9b` (ECO). One target stays open, the slice's hold buffers (2,235 against under 2,000), and stands
+in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
