@@ -8,12 +8,23 @@ module sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic memory_clk;
+
+  // The macro's clock pin draws its full power on every edge, selected or not, so the clock only runs
+  // in cycles that access the memory. The output then holds between accesses instead of going unknown.
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .test_enable(1'b0),
+    .gated_clk  (memory_clk)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (ce)
   );
 

@@ -8,8 +8,19 @@ module sram_64x256 (
   output logic [255:0] rdata
 );
 
+  logic memory_clk;
+
+  // The macro's clock pin draws its full power on every edge, selected or not, so the clock only runs
+  // in cycles that access the memory. The output then holds between accesses instead of going unknown.
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .test_enable(1'b0),
+    .gated_clk  (memory_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk    (clk),
+    .clk    (memory_clk),
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),
