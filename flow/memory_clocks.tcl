@@ -1,4 +1,4 @@
-# Each memory's clock pin hangs on the register tree at its nearest leaf, so that the memory is clocked
+# Each memory's clock gate hangs on the register tree at its nearest leaf, so that the memory is clocked
 # with the flops that take its outputs. Only nets reached from the clock port through buffers and an even
 # number of inverters, and driving flops, are leaves; nets behind clock gates are not.
 set block [ord::get_db_block]
@@ -42,21 +42,21 @@ while {[llength $pending] > 0} {
 }
 puts "register leaf nets of $root_net: [llength $leaves]"
 
-# Each memory gets a buffer of its own beside its clock pin, fed from the nearest leaf net or a net above
-# it, so that the leaf's flops keep their load. Tap and size are those whose arrival at the slow corner
-# comes nearest the mean arrival at the leaf's flops less MEMORY_CLOCK_LEAD. The memories need 50 ps of
-# hold on every input and have hundreds of picoseconds of setup to spare, so clocking them early saves
-# the hold buffers that a late clock would need on each input.
+# Each memory's clock gate moves beside its clock pin and is fed from the nearest leaf net or a net above
+# it, so that the leaf's flops keep their load. Tap and gate size are those whose arrival at the slow
+# corner comes nearest the mean arrival at the leaf's flops less MEMORY_CLOCK_LEAD. The memories need 50
+# ps of hold on every input and have hundreds of picoseconds of setup to spare, so clocking them early
+# saves the hold buffers that a late clock would need on each input.
 set_propagated_clock [all_clocks]
-set sizes {BUFx4f BUFx6f BUFx8 BUFx12f}
+set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
 
 proc slow_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
 foreach entry $::memory_clock_pins {
-  lassign $entry iterm root_name
-  lassign [$iterm getAvgXY] found x y
+  lassign $entry iterm root_name memory
+  lassign [[$memory findITerm clk] getAvgXY] found x y
   set best {}
   set best_distance 1e12
   foreach leaf $leaves {
@@ -69,28 +69,21 @@ foreach entry $::memory_clock_pins {
     }
   }
   if {$best == {}} {
-    error "no register leaf net for [[$iterm getInst] getName]"
+    error "no register leaf net for [$memory getName]"
   }
   lassign $best leaf_driver leaf_net
 
-  set memory [$iterm getInst]
-  set name "memory_clock_[regsub -all {[^A-Za-z0-9]+} [$memory getName] _]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sizes 0]_ASAP7_75t_R] $name]
-  set feed [odb::dbNet_create $block ${name}_net]
-  $feed setSigType CLOCK
-  [$buffer findITerm Y] connect $feed
-  $iterm connect $feed
-
   # beside the pin, just off the memory's halo
+  set gate [$iterm getInst]
   set halo 2500
   set box [$memory getBBox]
   if {$x <= [$box xMin] + 1} {
-    set bx [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    set gx [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
   } else {
-    set bx [expr {[$box xMax] + $halo}]
+    set gx [expr {[$box xMax] + $halo}]
   }
-  $buffer setLocation $bx [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $gx [expr {int($y)}]
+  $gate setPlacementStatus PLACED
 
   # nets above the leaf, nearest first, of the leaf's polarity
   set taps [list $leaf_net]
@@ -132,10 +125,10 @@ foreach entry $::memory_clock_pins {
   set choice {}
   set choice_error 1e9
   foreach tap $taps {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap
+    $iterm disconnect
+    $iterm connect $tap
     foreach size $sizes {
-      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+      $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
       estimate_parasitics -placement
       set arrival [slow_arrival [get_pins "[$memory getName]/clk"]]
       if {abs($arrival - $aim) < $choice_error} {
@@ -145,9 +138,9 @@ foreach entry $::memory_clock_pins {
     }
   }
   lassign $choice tap size arrival
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tap
-  $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+  $iterm disconnect
+  $iterm connect $tap
+  $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
   puts [format "%s/clk from %s on %s: %.1f ps, aim %.1f ps, %.1f ps at the leaf's %d flops" \
     [$memory getName] $size [$tap getName] $arrival $aim $mean $count]
 }

@@ -133,8 +133,18 @@ foreach {clock first last} $::env(SCAN_DOMAINS) {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+    # the scan output's port buffer is held against resizing, not against the new stitch
+    set held 0
+    if {[string match *ITerm* [$end_pin getTypeName]]} {
+      set end_inst [$end_pin getInst]
+      set held [$end_inst isDoNotTouch]
+      $end_inst setDoNotTouch 0
+    }
     $end_pin disconnect
     $end_pin connect $previous
+    if {$held} {
+      $end_inst setDoNotTouch 1
+    }
   }
 }
 

@@ -48,6 +48,10 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The kit's smallest buffer is a delay cell, so the ports name their buffer.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+
 # settings of the clock tree and later stages, a file a stage, so that a change there leaves the floorplan
 # and placement as they are
 include $(sort $(wildcard $(FLOW_DIR)/attnpool_slice/stage_*.mk))
