@@ -521,6 +521,60 @@ The counts below are read off the final DEFs of both revisions by ``make eco-cou
      - 2.59%
      - 2.59%
 
+Crosstalk noise
+---------------
+
+No glitch-noise (crosstalk) analysis runs on either level. Sign-off times setup and hold on extracted wires
+and checks slew, capacitance and fanout, but it has no noise check, and the flow runs none either. The router
+has a guard of its own that buffers resets, nets into hardened blocks and wires over them against switching
+neighbours. That guard is a repair rule, not an analysis. It is on in the slice, whose flow keeps the
+router's default, so the slice's reset, the memories' inputs and the wires over the memories get it. We
+did not count what it added there. At the top it is off from global placement on, because in run top-11 it
+took every net into a slice pin for a net into a block, and global route buffered 18,929 nets although no
+limit asked for it (run record "Base: repair and hold buffers cut at their causes").
+
+The design is synchronous. A glitch on a data net does harm only if it has not died out by the capturing
+edge, while a glitch on an asynchronous input can do harm at any time. These are the block's asynchronous
+inputs, all of them at the top level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Net
+     - Driven by
+     - Taken in by
+   * - ``rst_n``
+     - the tile
+     - the asynchronous clears of the two-flop reset synchronizer (and its bypass gate in test mode); a
+       glitch low resets the core
+   * - ``cfg_req``, fabric to core
+     - a register on ``hclk`` in ``u_ahb_regs``
+     - two-flop synchronizer ``u_cfg_req_sync`` on ``clk``
+   * - ``cfg_ack`` and ``core_request``, core to fabric
+     - registers on ``clk`` in ``u_ahb_regs``
+     - ``u_cfg_ack_sync`` and ``u_core_request_sync`` on ``hclk``
+   * - ``st_req``, core to fabric
+     - a register on ``clk`` in ``u_ahb_regs``
+     - ``u_st_req_sync`` on ``hclk``
+   * - ``st_ack``, fabric to core
+     - a register on ``hclk`` in ``u_ahb_regs``
+     - ``u_st_ack_sync`` on ``clk``
+   * - ``cfg_held`` (36 bits) and ``snapshot_held``
+     - registers that hold still while their handshake runs
+     - the other clock's registers, only after the request has passed its synchronizer
+
+A glitch on one of the handshake lines can be taken as a false phase of its four-phase handshake. The
+slice has one clock and takes its reset already synchronized, so it has no asynchronous input.
+
+This leaves two things to the integrator. The tile's own noise analysis must cover the block's pins, above all
+``rst_n``, where a glitch acts without a clock edge, and ``clk`` and ``hclk``, where a glitch is an extra edge.
+``rst_n`` should come from a register or a reset synchronizer of the tile, not from logic. If the handshake
+nets inside the block are to be checked too, that analysis must take them from the hand-off SPEF, which carries
+coupling capacitance (2,008,660 coupling entries in the top's slow SPEF of the base revision, built from run
+top-13). ``scan_en`` and ``test_mode`` are static in functional operation, and ``ahb_hresetn`` is timed as a
+synchronous input.
+
 Estimated figures
 -----------------
 

@@ -312,6 +312,92 @@ are known in the two-state runs.
 
 The netlist runs are zero-delay, so they show neither timing nor glitches on the gated clocks.
 
+RTL against netlist
+-------------------
+
+Sign-off's rtl check compares the RTL with the synthesized netlist register by register. At the top it is
+a full proof in the release runs of both revisions (9,961 of 9,961 registers, 298 outputs, 4,564 memory
+inputs, with the slices as blocks). For the slice, the release runs of ``attnpool_slice`` (commit
+``33b1d45``) and ``attnpool_slice_eco`` (commit ``d1f7f9b``) both prove every output, clock, reset and
+memory input, but only 10,511 of 11,022 register next states, and note::
+
+   not a full proof: 511 of 33968 compare points rest on 20000 random cycles
+
+These 511 register bits showed no difference in 64 random runs of 20,000 cycles. The note names only the
+first three, all in ``n3_part_high``. The run's full list holds products of multipliers and sums of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Bits left to random cycles
+   * - ``u_bag_normalizer``
+     - ``n3_part_low``, ``n3_part_middle``, ``n3_part_high``, ``n4_top``
+     - 84, 96, 92, 4
+   * - ``u_value_lanes``
+     - ``p1_product``, ``p2_accumulator``
+     - 154, 50
+   * - ``u_online_softmax``
+     - ``product``
+     - 27
+   * - ``u_dot_product``
+     - ``product_negatives``
+     - 4
+
+The normalizer's third stage holds the partial products of the normalized value with three slices of the
+reciprocal, and its fourth stage the top bits of their sum. The divider that forms the reciprocal is not
+among them.
+
+Our own proofs work at the outputs and memory pins instead. Registers may be merged, removed or re-encoded,
+and the proof shows that every power-up state of the netlist acts, at the outputs and memory inputs, as some
+power-up state of the RTL under every input sequence. ``make ci`` proves the placed slice netlist this way,
+and the ECO proofs compare netlists. We ran the same proof on the release netlists
+(``tools/netlist-equivalence.sh``) and on the bag normalizer synthesized alone with the slice's synthesis
+script (``tools/unit-equivalence.sh``), with the scripts of commit ``f5c2d7f`` and the RTL frozen at
+``255b6ac``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Netlist
+     - Result
+     - Time
+   * - Slice, synthesized (release build)
+     - equivalent
+     - 7 s
+   * - Slice, final, run slice-21
+     - equivalent
+     - 7 s
+   * - Slice, final, run slice-eco-1
+     - equivalent
+     - 7 s
+   * - Bag normalizer alone, 12,744 cells and 3,968 registers
+     - equivalent, 266 outputs
+     - 3 s
+   * - Bag normalizer alone, one XOR of the product sum made an XNOR (``--flip``)
+     - not equivalent, at ``n4_top[0]``
+     - 18 s
+   * - Slice, final, run slice-21, one XOR of the normalizer made an XNOR
+     - not equivalent, at the result memory's write data
+     - 56 s
+
+Each slice proof covers the 70 outputs and the 1,060 input pins of the four memories, with ``scan_en`` held at
+0 and ``scan_out``, which the RTL ties low, left out. Unknown values of the RTL, such as a read past the ten
+entries of the lag queue's store, may take any value there. The normalizer alone is proved without that
+allowance. These proofs cover the 511 bits as far as anything can see them: every value they take gives the
+same outputs and memory writes as the RTL. The multipliers were no obstacle to this form of proof.
+
+Two things are still not proved. The first is register-by-register equality. A trial of the normalizer's proof
+with registers paired one to one gave no answer, because synthesis removes 24 of its 4,001 register bits that
+nothing reads (bits 9 to 0 of both low partial products, which never carry into product bits 69 to 60, the top
+bit of both high partial products, and bit 2 of the hand and sequence pointers), and pairing needs a partner
+for every register. The second is an independent reading of the RTL. Our reference is elaborated by the
+synthesis tool's own reader, so a misreading shared with synthesis would not show. Sign-off reads the RTL on
+its own, and that reading still leaves the 511 bits to random cycles. A full proof of those bits from an
+independent reading of the RTL was therefore not had.
+
 Limits of the bench
 -------------------
 

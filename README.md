@@ -97,7 +97,12 @@ timing through them, their power and the drop are estimates; ASAP7 has one extra
 SPEF of each corner holds the same parasitics; the top's clock skew between registers is 194 ps at the slow
 corner (port registers within 41.5 ps of the mean), and its worst hold slack, +1.9 ps, is a scan hop behind one
 of the history buffer's clock gates; the router picks the `HB1xp67` delay cell as its port buffer, since it is
-the smallest buffer that the layout may use.
+the smallest buffer that the layout may use. No glitch-noise (crosstalk) analysis runs on either level, and the
+router's own crosstalk buffering is on in the slice and off at the top (integration notes, section "Crosstalk
+noise"). Sign-off's comparison of the slice's RTL with its netlist leaves 511 of 33,968 compare points, all
+multiplier products or their sums, to 20,000 random cycles. Our own proof covers them at the slice's outputs
+and memory pins on its synthesized and final netlists, but not register by register and not from an
+independent reading of the RTL (*Verification*, section "RTL against netlist").
 
 ## Layout of the repository
 
