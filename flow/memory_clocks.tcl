@@ -43,15 +43,16 @@ while {[llength $pending] > 0} {
 puts "register leaf nets of $root_net: [llength $leaves]"
 
 # Each memory's clock gate moves beside its clock pin and is fed from the nearest leaf net or a net above
-# it, so that the leaf's flops keep their load. Tap and gate size are those whose arrival at the slow
+# it, so that the leaf's flops keep their load. Tap and gate size are those whose arrival at the fast
 # corner comes nearest the mean arrival at the leaf's flops less MEMORY_CLOCK_LEAD. The memories need 50
 # ps of hold on every input and have hundreds of picoseconds of setup to spare, so clocking them early
-# saves the hold buffers that a late clock would need on each input.
+# saves the hold buffers that a late clock would need on each input. The aim is set at the fast corner,
+# where hold is timed, because the gate's delay scales from the slow corner unlike the tree's.
 set_propagated_clock [all_clocks]
 set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
 
-proc slow_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+proc fast_arrival {pin} {
+  return [get_property $pin arrival_min_rise]
 }
 
 foreach entry $::memory_clock_pins {
@@ -115,7 +116,7 @@ foreach entry $::memory_clock_pins {
   set count 0
   foreach pin [$leaf_net getITerms] {
     if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isSequential]} {
-      set total [expr {$total + [slow_arrival [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]]}]
+      set total [expr {$total + [fast_arrival [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]]}]
       incr count
     }
   }
@@ -130,7 +131,7 @@ foreach entry $::memory_clock_pins {
     foreach size $sizes {
       $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
       estimate_parasitics -placement
-      set arrival [slow_arrival [get_pins "[$memory getName]/clk"]]
+      set arrival [fast_arrival [get_pins "[$memory getName]/clk"]]
       if {abs($arrival - $aim) < $choice_error} {
         set choice_error [expr {abs($arrival - $aim)}]
         set choice [list $tap $size $arrival]

@@ -4,4 +4,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/attnpool/after_tree.tcl
 export FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 export HOLD_SLACK_MARGIN = 10
-export MEMORY_CLOCK_LEAD = 70
+export MEMORY_CLOCK_LEAD = 50
