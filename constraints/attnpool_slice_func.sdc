@@ -30,9 +30,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set port_budget [expr {0.50 * $core_clock_period}]
 
+# The top's data reach the slice's inputs at least 33 ps after the slice's mean register clock at the fast
+# corner, so the inputs' hold budget counts from 24 ps instead of zero.
+set hold_budget 24.0
+
 # broadcast, configuration and reset, south edge
 set broadcast_in [get_ports {rst_n bc_* cfg_*}]
-set_input_delay {*}$outside -min 0 $broadcast_in
+set_input_delay {*}$outside -min $hold_budget $broadcast_in
 set_input_delay {*}$outside -max $port_budget $broadcast_in
 
 # status, south edge
@@ -41,7 +45,7 @@ set_output_delay {*}$outside -max $port_budget [get_ports st_*]
 
 # query writes and result read-out, north edge
 set north_in [get_ports {q_* r_read}]
-set_input_delay {*}$outside -min 0 $north_in
+set_input_delay {*}$outside -min $hold_budget $north_in
 set_input_delay {*}$outside -max $port_budget $north_in
 set north_out [get_ports {r_valid r_data[*]}]
 set_output_delay {*}$outside -min 0 $north_out

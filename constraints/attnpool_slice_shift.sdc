@@ -33,9 +33,9 @@ set_input_delay {*}$outside -max $shift_budget [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max $shift_budget [get_ports {scan_out[*]}]
 
-# functional ports, held by the tester
+# functional ports, held by the tester, with the functional mode's hold budget
 set held_in [get_ports {rst_n bc_* cfg_* q_* r_read}]
-set_input_delay {*}$outside -min 0 $held_in
+set_input_delay {*}$outside -min 24.0 $held_in
 set_input_delay {*}$outside -max $shift_budget $held_in
 set held_out [get_ports {st_* r_valid r_data[*]}]
 set_output_delay {*}$outside -min 0 $held_out

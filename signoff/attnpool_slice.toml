@@ -16,13 +16,14 @@ name = "shift"
 sdc = ["constraints/attnpool_slice_shift.sdc"]
 
 # port budgets of the partition, whose every port meets a register
+# data inputs: hold counts from 24 ps, which the top's arrivals exceed
 [[timing.port]]
 name = ["bc_*", "cfg_*", "rst_n"]
-input_pct = [0.0, 50.0]
+input_pct = [2.0, 50.0]
 
 [[timing.port]]
 name = ["q_*", "r_read"]
-input_pct = [0.0, 50.0]
+input_pct = [2.0, 50.0]
 
 [[timing.port]]
 name = ["r_valid", "r_data", "st_*"]
