@@ -124,6 +124,7 @@ module attnpool_slice import attnpool_pkg::*; (
   dot_product #(.INFO_WIDTH(6)) u_dot_product (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .key_valid  (key_valid),
     .key_chunk  (key_chunk),
     .key_data   (key_data),
@@ -138,6 +139,7 @@ module attnpool_slice import attnpool_pkg::*; (
   online_softmax u_online_softmax (
     .clk        (clk),
     .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .start      (start),
     .scale      (scale),
     .key_valid  (key_valid),

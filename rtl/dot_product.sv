@@ -11,6 +11,7 @@ module dot_product
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  key_valid,
   input  logic [1:0]            key_chunk,
   input  logic [127:0]          key_data,
@@ -77,6 +78,8 @@ module dot_product
   logic                  align2_last;
   logic [INFO_WIDTH-1:0] align2_info;
   logic [127:0]          align2_key;
+  logic                  align1_clock;
+  logic                  align2_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,11 +91,28 @@ module dot_product
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_align1_gate (
+    .clk        (clk),
+    .enable     (key_valid),
+    .test_enable(scan_en),
+    .gated_clk  (align1_clock)
+  );
+
+  always_ff @(posedge align1_clock) begin
     align1_first <= key_chunk == 2'd0;
     align1_last <= key_chunk == 2'd3;
     align1_info <= key_info;
     align1_key <= key_data;
+  end
+
+  clock_gate u_align2_gate (
+    .clk        (clk),
+    .enable     (align1_valid),
+    .test_enable(scan_en),
+    .gated_clk  (align2_clock)
+  );
+
+  always_ff @(posedge align2_clock) begin
     align2_first <= align1_first;
     align2_last <= align1_last;
     align2_info <= align1_info;
@@ -135,6 +155,7 @@ module dot_product
   logic [4:0]            product_shift [LANES];
   logic [LANES-1:0]      product_sign;
   logic [4:0]            product_negatives;
+  logic                  product_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,8 +165,15 @@ module dot_product
     end
   end
 
+  clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     (align2_valid),
+    .test_enable(scan_en),
+    .gated_clk  (product_clock)
+  );
+
   // A NaN element counts as zero and only marks the row.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clock) begin
     product_first <= align2_first;
     product_last <= align2_last;
     product_info <= align2_info;
@@ -185,6 +213,7 @@ module dot_product
   logic                  term_nan;
   sum_t                  term_vector [8];
   logic [4:0]            term_count;
+  logic                  term_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,7 +223,14 @@ module dot_product
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_term_gate (
+    .clk        (clk),
+    .enable     (product_valid),
+    .test_enable(scan_en),
+    .gated_clk  (term_clock)
+  );
+
+  always_ff @(posedge term_clock) begin
     term_first <= product_first;
     term_last <= product_last;
     term_info <= product_info;
@@ -246,6 +282,7 @@ module dot_product
   logic                  tree_nan;
   sum_t                  tree_sum;
   sum_t                  tree_carry;
+  logic                  tree_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,7 +292,14 @@ module dot_product
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_tree_gate (
+    .clk        (clk),
+    .enable     (term_valid),
+    .test_enable(scan_en),
+    .gated_clk  (tree_clock)
+  );
+
+  always_ff @(posedge tree_clock) begin
     tree_first <= term_first;
     tree_last <= term_last;
     tree_info <= term_info;
@@ -269,6 +313,7 @@ module dot_product
   logic [INFO_WIDTH-1:0] row_info;
   logic                  row_nan;
   sum_t                  row_sum;
+  logic                  row_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -278,12 +323,17 @@ module dot_product
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tree_valid) begin
-      row_sum <= (tree_first ? '0 : row_sum) + tree_sum + tree_carry;
-      row_nan <= (tree_first ? 1'b0 : row_nan) | tree_nan;
-      row_info <= tree_info;
-    end
+  clock_gate u_row_gate (
+    .clk        (clk),
+    .enable     (tree_valid),
+    .test_enable(scan_en),
+    .gated_clk  (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_sum <= (tree_first ? '0 : row_sum) + tree_sum + tree_carry;
+    row_nan <= (tree_first ? 1'b0 : row_nan) | tree_nan;
+    row_info <= tree_info;
   end
 
   // magnitude and leading zeros
@@ -302,6 +352,7 @@ module dot_product
   logic                       magnitude_zero;
   logic [MAGNITUDE_WIDTH-1:0] magnitude;
   logic [5:0]                 magnitude_leading;
+  logic                       magnitude_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,7 +362,14 @@ module dot_product
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_magnitude_gate (
+    .clk        (clk),
+    .enable     (row_done),
+    .test_enable(scan_en),
+    .gated_clk  (magnitude_clock)
+  );
+
+  always_ff @(posedge magnitude_clock) begin
     magnitude_info <= row_info;
     magnitude_nan <= row_nan;
     magnitude_negative <= row_sum[SUM_WIDTH-1];
@@ -331,6 +389,7 @@ module dot_product
   logic                     normalized_up;
   logic [23:0]              rounded_fraction;
   logic [7:0]               rounded_exponent;
+  logic                     score_clock;
 
   assign normalized = {1'b0, magnitude} << magnitude_leading;
   assign normalized_over = normalized[MAGNITUDE_WIDTH];
@@ -349,7 +408,14 @@ module dot_product
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_score_gate (
+    .clk        (clk),
+    .enable     (magnitude_valid),
+    .test_enable(scan_en),
+    .gated_clk  (score_clock)
+  );
+
+  always_ff @(posedge score_clock) begin
     score_info <= magnitude_info;
     score_nan <= magnitude_nan;
 

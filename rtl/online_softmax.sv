@@ -10,6 +10,7 @@ module online_softmax
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [31:0] scale,
   input  logic        key_valid,
@@ -146,6 +147,7 @@ module online_softmax
   logic              multiply_sign;
   logic signed [9:0] multiply_exponent;
   product_t          multiply_vector [4];
+  logic              multiply_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,7 +157,14 @@ module online_softmax
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_multiply_gate (
+    .clk        (clk),
+    .enable     (score_valid),
+    .test_enable(scan_en),
+    .gated_clk  (multiply_clock)
+  );
+
+  always_ff @(posedge multiply_clock) begin
     multiply_first <= score_info[1];
     multiply_last <= score_info[0];
     multiply_bag <= score_info[3:2];
@@ -184,6 +193,7 @@ module online_softmax
   logic [2:0]        product_clamp;
   logic [2:0]        product_flush;
   logic [5:0]        product_shift;
+  logic              product_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,7 +203,14 @@ module online_softmax
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     (multiply_valid),
+    .test_enable(scan_en),
+    .gated_clk  (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_first <= multiply_first;
     product_last <= multiply_last;
     product_bag <= multiply_bag;
@@ -241,6 +258,7 @@ module online_softmax
   logic        fixed_sign;
   logic [23:0] fixed_mantissa;
   logic [5:0]  fixed_shift;
+  logic        fixed_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -250,7 +268,14 @@ module online_softmax
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_fixed_gate (
+    .clk        (clk),
+    .enable     (product_valid),
+    .test_enable(scan_en),
+    .gated_clk  (fixed_clock)
+  );
+
+  always_ff @(posedge fixed_clock) begin
     fixed_first <= product_first;
     fixed_last <= product_last;
     fixed_bag <= product_bag;
@@ -278,6 +303,7 @@ module online_softmax
   logic [1:0]  logit_bag;
   logic        logit_nan;
   logic [19:0] logit;
+  logic        logit_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -287,7 +313,14 @@ module online_softmax
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_logit_gate (
+    .clk        (clk),
+    .enable     (fixed_valid),
+    .test_enable(scan_en),
+    .gated_clk  (logit_clock)
+  );
+
+  always_ff @(posedge logit_clock) begin
     logit_first <= fixed_first;
     logit_last <= fixed_last;
     logit_bag <= fixed_bag;
@@ -361,6 +394,7 @@ module online_softmax
   logic [5:0]  distance_shift;
   logic [4:0]  distance_steps;
   logic [19:0] distance_weight;
+  logic        distance_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -370,7 +404,14 @@ module online_softmax
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_distance_gate (
+    .clk        (clk),
+    .enable     (logit_valid),
+    .test_enable(scan_en),
+    .gated_clk  (distance_clock)
+  );
+
+  always_ff @(posedge distance_clock) begin
     distance_first <= logit_first;
     distance_last <= logit_last;
     distance_bag <= logit_bag;
@@ -384,14 +425,20 @@ module online_softmax
   logic [19:0] weight;
   logic [27:0] carried_sum;
   logic [27:0] running_sum;
+  logic        result_clock;
 
   assign weight = distance_weight >> distance_steps;
   assign carried_sum = distance_first ? '0 : (running_sum >> distance_shift);
 
-  always_ff @(posedge clk) begin
-    if (distance_valid) begin
-      running_sum <= carried_sum + 28'(weight);
-    end
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (distance_valid),
+    .test_enable(scan_en),
+    .gated_clk  (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    running_sum <= carried_sum + 28'(weight);
   end
 
   // row and bag results
@@ -405,16 +452,13 @@ module online_softmax
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clock) begin
     row_weight <= weight;
     row_shift <= distance_shift;
     row_first <= distance_first;
     row_last <= distance_last;
     bag_id <= distance_bag;
-
-    if (distance_valid) begin
-      bag_nan <= (distance_first ? 1'b0 : bag_nan) | distance_nan;
-    end
+    bag_nan <= (distance_first ? 1'b0 : bag_nan) | distance_nan;
   end
 
   assign bag_sum = running_sum;

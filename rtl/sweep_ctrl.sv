@@ -70,10 +70,13 @@ module sweep_ctrl import attnpool_pkg::*; (
 
   typedef struct packed {
     logic [3:0] slices;
+    logic [1:0] release_buffer;
+  } value_slots_t;
+
+  typedef struct packed {
     logic       buffer;
     logic [1:0] chunk;
     logic [7:0] addr;
-    logic [1:0] release_buffer;
   } value_command_t;
 
   typedef struct packed {
@@ -117,6 +120,7 @@ module sweep_ctrl import attnpool_pkg::*; (
   logic [3:0]  prep_bag_onehot;
   logic [7:0]  prep_bag_start;
   logic [8:0]  prep_bag_length;
+  logic        prep_clock;
 
   // key stream generator
   logic        rows_active;
@@ -169,7 +173,9 @@ module sweep_ctrl import attnpool_pkg::*; (
   logic [3:0]     c0_pooled;
   key_tag_t       key_tag [TAG_STAGES];
   value_tag_t     value_tag [TAG_STAGES];
+  value_slots_t   delay_slots [VALUE_DELAY];
   value_command_t delay_line [VALUE_DELAY];
+  value_slots_t   value_slots;
   value_command_t value_command;
   logic [3:0]     bc_sweep_end;
   logic [3:0]     free_delay;
@@ -178,6 +184,8 @@ module sweep_ctrl import attnpool_pkg::*; (
   logic           key_data_clock;
   logic           value_data_clock;
   logic           cfg_clock;
+  logic           command_clock;
+  logic           delay_clock;
 
   // pooled bags of the next sweep
   always_comb begin
@@ -213,7 +221,15 @@ module sweep_ctrl import attnpool_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // These load only with start_ok. A start comes one cycle after start_ok and reads the values of that cycle.
+  clock_gate u_prep_gate (
+    .clk         (clk),
+    .enable      (start_ok),
+    .test_enable (scan_en),
+    .gated_clk   (prep_clock)
+  );
+
+  always_ff @(posedge prep_clock) begin
     prep_pooled <= pooled_now;
     prep_scale <= batch_active ? batch_scale : core_scale;
     prep_size <= group_size;
@@ -475,7 +491,14 @@ module sweep_ctrl import attnpool_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (chunk_send),
+    .test_enable (scan_en),
+    .gated_clk   (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
     key_buffer <= sweep_buffer;
     key_chunk <= chunk;
     key_addr <= addr;
@@ -528,20 +551,29 @@ module sweep_ctrl import attnpool_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < VALUE_DELAY; i++) begin
-        delay_line[i].slices <= 4'd0;
-        delay_line[i].release_buffer <= 2'b00;
+        delay_slots[i].slices <= 4'd0;
+        delay_slots[i].release_buffer <= 2'b00;
       end
     end else begin
-      delay_line[0].slices <= c0_key_slices;
-      delay_line[0].release_buffer <= c0_release;
+      delay_slots[0].slices <= c0_key_slices;
+      delay_slots[0].release_buffer <= c0_release;
       for (int i = 1; i < VALUE_DELAY; i++) begin
-        delay_line[i].slices <= delay_line[i - 1].slices;
-        delay_line[i].release_buffer <= delay_line[i - 1].release_buffer;
+        delay_slots[i].slices <= delay_slots[i - 1].slices;
+        delay_slots[i].release_buffer <= delay_slots[i - 1].release_buffer;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The command fields shift only while value_drain runs. It is reloaded to VALUE_DELAY + 4 in every cycle of
+  // rows_active, one cycle before the key command enters, so every command leaves the line before the gate closes.
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (value_drain != '0),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clock)
+  );
+
+  always_ff @(posedge delay_clock) begin
     delay_line[0].buffer <= key_buffer;
     delay_line[0].chunk <= key_chunk;
     delay_line[0].addr <= key_addr;
@@ -552,12 +584,13 @@ module sweep_ctrl import attnpool_pkg::*; (
     end
   end
 
+  assign value_slots = delay_slots[VALUE_DELAY - 1];
   assign value_command = delay_line[VALUE_DELAY - 1];
-  assign value_read = value_command.slices != 4'd0;
+  assign value_read = value_slots.slices != 4'd0;
   assign value_buffer = value_command.buffer;
   assign value_chunk = value_command.chunk;
   assign value_addr = value_command.addr;
-  assign buffer_release = value_command.release_buffer;
+  assign buffer_release = value_slots.release_buffer;
 
   // value tags
   always_ff @(posedge clk) begin
@@ -566,7 +599,7 @@ module sweep_ctrl import attnpool_pkg::*; (
         value_tag[s].slices <= 4'd0;
       end
     end else begin
-      value_tag[0].slices <= value_command.slices;
+      value_tag[0].slices <= value_slots.slices;
       for (int s = 1; s < TAG_STAGES; s++) begin
         value_tag[s].slices <= value_tag[s - 1].slices;
       end

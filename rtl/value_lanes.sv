@@ -47,6 +47,7 @@ module value_lanes import attnpool_pkg::*; #(
   logic [LANES-1:0][23:0] p1_product;
   logic [LANES-1:0][3:0]  p1_exponent;
   logic [LANES-1:0]       p1_sign;
+  logic                   p1_clock;
 
   logic [LANES-1:0][37:0] term_wide;
   logic [LANES-1:0][41:0] accumulator_read;
@@ -58,6 +59,7 @@ module value_lanes import attnpool_pkg::*; #(
   logic [LANES-1:0][33:0] p2_magnitude;
   logic [LANES-1:0]       p2_sign;
   logic                   value_nan;
+  logic                   p2_clock;
 
   logic [LANES-1:0][41:0] sum;
   logic [LANES-1:0][41:0] accumulator [GROUPS];
@@ -74,6 +76,7 @@ module value_lanes import attnpool_pkg::*; #(
     logic        second_half;
     logic [1:0]  held_chunk;
     logic [63:0] held_data;
+    logic        held_clock;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -83,11 +86,16 @@ module value_lanes import attnpool_pkg::*; #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (in_valid) begin
-        held_chunk <= in_chunk;
-        held_data <= in_data[127:64];
-      end
+    clock_gate u_held_gate (
+      .clk        (clk),
+      .enable     (in_valid),
+      .test_enable(scan_en),
+      .gated_clk  (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      held_chunk <= in_chunk;
+      held_data <= in_data[127:64];
     end
 
     assign lane_valid = in_valid || second_half;
@@ -124,7 +132,14 @@ module value_lanes import attnpool_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_p1_gate (
+    .clk        (clk),
+    .enable     (lane_valid),
+    .test_enable(scan_en),
+    .gated_clk  (p1_clock)
+  );
+
+  always_ff @(posedge p1_clock) begin
     p1_group <= lane_group;
     p1_shift <= row_shift;
     p1_first <= row_first;
@@ -151,7 +166,14 @@ module value_lanes import attnpool_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_p2_gate (
+    .clk        (clk),
+    .enable     (p1_valid),
+    .test_enable(scan_en),
+    .gated_clk  (p2_clock)
+  );
+
+  always_ff @(posedge p2_clock) begin
     p2_group <= p1_group;
     p2_last <= p1_last;
     for (int l = 0; l < LANES; l++) begin
@@ -162,10 +184,8 @@ module value_lanes import attnpool_pkg::*; #(
   end
 
   // value NaN of the bag
-  always_ff @(posedge clk) begin
-    if (p1_valid) begin
-      value_nan <= (p1_nan || (value_nan && !(p1_first && p1_group == '0)));
-    end
+  always_ff @(posedge p2_clock) begin
+    value_nan <= (p1_nan || (value_nan && !(p1_first && p1_group == '0)));
   end
 
   // stage 3: add and write back
