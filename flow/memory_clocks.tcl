@@ -55,6 +55,21 @@ proc fast_arrival {pin} {
   return [get_property $pin arrival_min_rise]
 }
 
+# the feed buffer stands beside the tap's driver, or beside the gate when the port drives the tap
+proc place_feed {feed_buffer tap gate} {
+  if {$feed_buffer == {}} {
+    return
+  }
+  set at [$gate getLocation]
+  foreach pin [$tap getITerms] {
+    if {[$pin isOutputSignal]} {
+      set at [[$pin getInst] getLocation]
+    }
+  }
+  $feed_buffer setLocation [lindex $at 0] [expr {[lindex $at 1] + [[$feed_buffer getMaster] getHeight]}]
+  $feed_buffer setPlacementStatus PLACED
+}
+
 foreach entry $::memory_clock_pins {
   lassign $entry iterm root_name memory
   lassign [[$memory findITerm clk] getAvgXY] found x y
@@ -123,11 +138,26 @@ foreach entry $::memory_clock_pins {
   set mean [expr {$total / $count}]
   set aim [expr {$mean - $::env(MEMORY_CLOCK_LEAD)}]
 
+  # With MEMORY_CLOCK_FEED a buffer beside the tap's driver takes the long wire to the gate, so that the
+  # tap net carries a short stub and its other registers keep their arrival.
+  set feed_buffer {}
+  set gate_input $iterm
+  if {[info exists ::env(MEMORY_CLOCK_FEED)] && $::env(MEMORY_CLOCK_FEED)} {
+    set name "memory_feed_[regsub -all {[^A-Za-z0-9]+} [$memory getName] _]"
+    set feed_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $name]
+    set feed_net [odb::dbNet_create $block ${name}_net]
+    $feed_net setSigType CLOCK
+    [$feed_buffer findITerm Y] connect $feed_net
+    $iterm connect $feed_net
+    set gate_input [$feed_buffer findITerm A]
+  }
+
   set choice {}
   set choice_error 1e9
   foreach tap $taps {
-    $iterm disconnect
-    $iterm connect $tap
+    $gate_input disconnect
+    $gate_input connect $tap
+    place_feed $feed_buffer $tap $gate
     foreach size $sizes {
       $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
       estimate_parasitics -placement
@@ -139,8 +169,9 @@ foreach entry $::memory_clock_pins {
     }
   }
   lassign $choice tap size arrival
-  $iterm disconnect
-  $iterm connect $tap
+  $gate_input disconnect
+  $gate_input connect $tap
+  place_feed $feed_buffer $tap $gate
   $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
   puts [format "%s/clk from %s on %s: %.1f ps, aim %.1f ps, %.1f ps at the leaf's %d flops" \
     [$memory getName] $size [$tap getName] $arrival $aim $mean $count]

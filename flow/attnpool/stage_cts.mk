@@ -3,5 +3,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/attnpool/after_tree.tcl
 export FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
-export HOLD_SLACK_MARGIN = 10
+# The flow reads hold up to 9 ps above sign-off at the top, because the router extracts about 14% more
+# capacitance than sign-off does (run record "Top: clock skew and flow timing against sign-off").
+export HOLD_SLACK_MARGIN = 15
 export MEMORY_CLOCK_LEAD = 50
+export MEMORY_CLOCK_FEED = 1
