@@ -18,6 +18,8 @@ equivalence_check = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
 
 include tools/eco.mk
 
-# top only: no crosstalk buffering on nets into and over the slices (see noise_cures_off.tcl)
-TOP_TOOL_HOOKS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/noise_cures_off.tcl
+# top only: no crosstalk buffering on nets into and over the slices (see noise_cures_off.tcl), and a
+# bound on the tree's skew, which the tree builder otherwise spends on timing (194 ps in release 1.0)
+TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 40
+TOP_TOOL_HOOKS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/noise_cures_off.tcl 'CTS_ARGS=$(TOP_CTS_ARGS)'
 TOP_TOOL_HOOK_FILES := tools/noise_cures_off.tcl
