@@ -30,6 +30,7 @@ proc report_round {label} {
   }
   report_tns -max -digits 1
   report_checks -path_delay max -group_path_count 10 -format end -digits 1
+  report_checks -path_delay max -digits 1 -fields {fanout}
 }
 
 proc save_round {} {
