@@ -16,8 +16,8 @@ mkdir -p "$build"
 
 waivers=$root/tests/unit/slice_key/lint.vlt
 verilator --lint-only -Wall --top-module query_queue "$waivers" $design $wrappers $models
-verilator --lint-only -Wall --top-module dot_product "$waivers" $design
-verilator --lint-only -Wall --top-module online_softmax "$waivers" $design
+verilator --lint-only -Wall --top-module dot_product "$waivers" $design $wrappers $models
+verilator --lint-only -Wall --top-module online_softmax "$waivers" $design $wrappers $models
 for top in query_queue dot_product online_softmax; do
   yosys -q -l "$build/read_slang_$top.log" -p "read_slang --top $top $design $wrappers $models; hierarchy -check -top $top"
 done

@@ -63,6 +63,7 @@ module slice_key_tb;
     .INFO_WIDTH(6)
   ) u_dot_product (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .key_valid  (bc_key_valid_q),
     .key_chunk  (bc_key_chunk_q),
@@ -77,6 +78,7 @@ module slice_key_tb;
 
   online_softmax u_online_softmax (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .start      (bc_start_q),
     .scale      (cfg_scale_q),
