@@ -118,6 +118,12 @@ def compare(base, eco, units):
             continue
         now_master, now_at, now_orient = eco[name]
         detail = {"base": master, "eco": now_master, "moved_um": None}
+        if at is None or now_at is None:
+            raise CannotCheck(f"instance {name} is not placed in {'the base' if at is None else 'the ECO'}")
+        moved = (now_at, now_orient) != (at, orient)
+        if moved:
+            detail["moved"] = abs(now_at[0] - at[0]) + abs(now_at[1] - at[1])
+            detail["moved_um"] = detail["moved"] / units
         if now_master != master:
             was, now = kit_cell(master), kit_cell(now_master)
             if was is None or now is None or was[0] != now[0]:
@@ -127,11 +133,7 @@ def compare(base, eco, units):
                     note(name, "resized", detail)
                 if was[2] != now[2]:
                     note(name, "vt_swapped", detail)
-        if at is None or now_at is None:
-            raise CannotCheck(f"instance {name} is not placed in {'the base' if at is None else 'the ECO'}")
-        if (now_at, now_orient) != (at, orient):
-            detail["moved"] = abs(now_at[0] - at[0]) + abs(now_at[1] - at[1])
-            detail["moved_um"] = detail["moved"] / units
+        if moved:
             note(name, "moved", detail)
     for name, (master, at, _) in eco.items():
         if name not in base:
