@@ -49,7 +49,8 @@ puts "register leaf nets of $root_net: [llength $leaves]"
 # saves the hold buffers that a late clock would need on each input. The aim is set at the fast corner,
 # where hold is timed, because the gate's delay scales from the slow corner unlike the tree's.
 set_propagated_clock [all_clocks]
-set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
+# ICGx1 to ICGx3 broke the slew limit at the history memories' clock pins
+set sizes {ICGx4 ICGx5 ICGx8DC}
 
 proc fast_arrival {pin} {
   return [get_property $pin arrival_min_rise]
@@ -116,14 +117,15 @@ foreach entry $::memory_clock_pins {
       break
     }
     set inverted [expr {$inverted ^ [regexp {INV} [[$driver getMaster] getName]]}]
-    if {!$inverted} {
-      lappend taps $above
-    }
     set driver {}
     foreach pin [$above getITerms] {
       if {[$pin isOutputSignal]} {
         set driver [$pin getInst]
       }
+    }
+    # The clock port's own net is no tap: its driver is outside, and a long wire there broke the slew limit.
+    if {!$inverted && $driver != {}} {
+      lappend taps $above
     }
   }
 

@@ -8,3 +8,4 @@ export FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 export HOLD_SLACK_MARGIN = 15
 export MEMORY_CLOCK_LEAD = 50
 export MEMORY_CLOCK_FEED = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/repair_after_hold.tcl
