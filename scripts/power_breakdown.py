@@ -22,7 +22,7 @@ RULES = [
     ("cell", r"(DFF|SDF|DHL|DLL|ASYNC_DFF)", "registers", None),
     ("cell", r"(FILLER|DECAP|TAPCELL)", "fill and tap", None),
     ("name", r"(clkbuf|clkload)_", "clock tree", None),
-    ("name", r"(memory_clock)_", "memory clock buffers", None),
+    ("name", r"(memory_clock|memory_feed)_", "memory clock buffers", None),
     ("name", r"(hold|eco_hold)\d", "hold buffers", None),
     ("name", r"(input|output)\d", "port buffers", None),
     ("name", r"(rebuffer|load_slew|max_length|wire|split)\d", "repair buffers", None),
@@ -150,8 +150,10 @@ def read_macro_power(limits):
     return table.get("power", {}).get("macro_mw", {})
 
 
-def memory_clock_name(memory):
-    return "memory_clock_" + re.sub(r"[^A-Za-z0-9]+", "_", memory)
+# release 1.0 gave each memory a clock buffer, 1.1 a feed buffer ahead of its clock gate
+def memory_clock_names(memory):
+    stem = re.sub(r"[^A-Za-z0-9]+", "_", memory)
+    return ["memory_clock_" + stem, "memory_feed_" + stem]
 
 
 # A register on the port's full clock rate whose output changes in under 1% of the cycles is clocked for nothing
@@ -193,7 +195,8 @@ def breakdown(run, limits, blocks):
             if clock_toggles <= 0:
                 raise CannotRun(f"{where}.clk: the memory's clock never toggles")
             clock_pin = clock_toggles / 2 * sum(clock_energy[cell]) * 1e-9
-            buffer = sum(by_name[memory_clock_name(name)][2:]) if memory_clock_name(name) in by_name else None
+            found = [sum(by_name[buffer][2:]) for buffer in memory_clock_names(name) if buffer in by_name]
+            buffer = sum(found) if found else None
             memories.append((name, cell, internal, switching, leakage, float(macro_mw[cell]), ce_duty,
                              ce_toggles / clock_toggles, clock_pin, buffer))
             patterns[f"memory cell {cell}"] += 1
