@@ -8,6 +8,53 @@ programmed over AHB-Lite. The block comes in two revisions with the same outline
 revision at 770 MHz and the ECO revision at 800 MHz. These notes give what the tile must provide and what it gets.
 Port and register details are in the *Girvan-AttnPool interface*.
 
+Release 1.1
+-----------
+
+Release 1.1 changes nothing that the tile sees at the block's edge. The outline, pins, pin order, bumps and
+supply grid are those of release 1.0, and the abstract LEF of each level is byte for byte the same. The
+timing views, netlist, parasitics and GDS change, because the memories' clocks are now gated by their
+selects, the key and value pipelines' registers by their stages' valid flags, and the clock tree was built
+again. Memory clock gates hold a memory's read data between accesses, which no port shows. The figures below
+are from the sign-off runs of the clean-checkout run of commit ``bdb5245`` (runs slice-22, top-14,
+slice-eco-2 and top-eco-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Mean clock arrival at the top's registers, ``clk``, slow / typical / fast
+     - 595 / 425 / 328 ps
+     - 591 / 426 / 331 ps
+   * - Register skew at the top, slow corner
+     - 194 ps
+     - 83.4 ps
+   * - Port registers from the mean, slow corner
+     - 41.5 ps
+     - 35.8 ps
+   * - Mean clock arrival at the slice's registers from its ``clk`` pin, slow / fast
+     - 428 / 204 ps
+     - 322 / 170 ps
+   * - Power of the block on the workload, 770 MHz / 800 MHz
+     - 204.6 / 209.6 mW
+     - 138.1 / 140.4 mW
+   * - Power of one slice, 770 MHz / 800 MHz
+     - 29.4 / 30.2 mW
+     - 20.3 / 20.8 mW
+   * - Static IR drop, top share (limit 1.7%), 770 MHz / 800 MHz
+     - 0.757% / 0.780%
+     - 0.647% / 0.669%
+   * - Static IR drop, slice share (limit 0.8%), 770 MHz / 800 MHz
+     - 0.381% / 0.396%
+     - 0.295% / 0.307%
+
+The power saved by the memory clock gates rests on the memories' views, which charge the clock pin on every
+edge. A compiled memory whose views condition clock power on the select would show a smaller saving, and the
+tile's power budget should use that memory's figures. The sections below give release 1.0's detailed
+figures where they name a 1.0 run; ``make handoff`` writes release 1.1's views.
+
 Pins
 ----
 
@@ -493,14 +540,15 @@ touches at most 3% of the instances of a level over all rounds, and keeps the SL
 or less (*Girvan-AttnPool specification*, section "ECO provisions"). The slice ECO is made once and serves all
 four placements.
 
-The base slice's slow view gives a minimum period of 1251.1 ps (run slice-21), just above the ECO's 1250 ps.
-Flat timing of the frozen base at 1250 ps misses setup by 1.1 ps on eight endpoints, the same two registers of
-the bag normalizer in each slice, and that is what the ECO must close. The first round (runs slice-eco-1 and
-top-eco-1) swapped the threshold voltage of 37 slice cells within their footprints, and put one delay cell
-ahead of the top register with the least hold slack. The ECO slice's slow view then gives a minimum period of 1229.9 ps, and flat timing of the ECO revision
-passes at 1250 ps (run record "Timing ECO, round 1: threshold swaps at 800 MHz").
+In release 1.1 the base slice meets 1298.7 ps with 38.8 ps to spare and misses 1250 ps in the flow by 17.6
+ps, on the bag normalizer's third stage. Its round (run slice-eco-2) swapped the threshold voltage of 183
+slice cells within their footprints. The top's round (run top-eco-2) swapped 5 cells on the paths from
+``res_tready`` into the result output's clock gate, which flat timing reads up to 14 ps below the flow. Flat
+timing of the ECO revision passes at 1250 ps (setup +18.8 ps, hold +9.9 ps). Release 1.0's rounds (runs
+slice-eco-1 and top-eco-1) had swapped 37 slice cells and put one delay cell at the top (run record "Timing
+ECO, round 1: threshold swaps at 800 MHz").
 
-The counts below are read off the final DEFs of both revisions by ``make eco-counts``.
+The counts below are read off the final DEFs of release 1.1 by ``make eco-counts``.
 
 .. list-table::
    :header-rows: 1
@@ -508,18 +556,18 @@ The counts below are read off the final DEFs of both revisions by ``make eco-cou
    * - Level
      - Instances touched (limit 3%)
      - Largest displacement (limit 5 um)
-     - SLVT share, base (runs slice-21, top-13)
+     - SLVT share, base (runs slice-22, top-14)
      - SLVT share, ECO (limit 25%)
    * - ``attnpool_slice``
-     - 37 of 46,210 (0.08%)
+     - 183 of 45,559 (0.40%)
      - 0 um
-     - 3.78%
-     - 3.81%
+     - 4.75%
+     - 4.96%
    * - ``attnpool``
-     - 1 of 41,812 (0.00%), one cell added
+     - 5 of 43,595 (0.01%)
      - 0 um
-     - 2.59%
-     - 2.59%
+     - 3.61%
+     - 3.61%
 
 Crosstalk noise
 ---------------

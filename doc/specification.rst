@@ -464,6 +464,22 @@ to their scan versions after the floorplan and stitched by location after a firs
 are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``, so gated registers
 shift like the others.
 
+Registers that load seldom are gated. Each pipeline stage of the key and value paths (``dot_product``,
+``online_softmax``, ``value_lanes``) keeps its data registers behind one gate enabled by the stage's input
+valid, so they load only with valid data. The valid bits, counters and registers with a reset stay on the free
+clock, and nothing reads a gated register while its stage is not valid. At the top the same holds for the sweep
+controller's next-sweep and command registers. In the workload the key and value streams are valid in 44% of
+cycles.
+
+Each memory wrapper gates its macro's clock with the memory's select, so the macro is clocked only in cycles
+that access it. The memories' views charge their clock pin on every edge, selected or not, and the workload
+selects the query memories in 22% of cycles, the result memories in 0.7% and the history memories in 11%.
+Between accesses the read port then holds its last word, where the macro's model gives an unknown value, and
+no reader depends on either. These gates have their test enable tied low, because the memories are not part
+of the scan chains. The layout takes each gate off the clock net while the tree is built, then places it
+beside its memory's clock pin and taps the register tree so that the memory is clocked 50 ps ahead of its
+registers at the fast corner, which saves hold buffers on its inputs.
+
 There are 94 chains. Each slice has 20 chains on its scan ports, wired through to top-level ports, so that
 the four placements stay identical. The top has 13 chains on the core clock and one on the fabric clock. Chains
 do not mix clock domains, hold at most about 800 flops each, and do not end on a synchronizer's first stage.
@@ -591,7 +607,10 @@ at most 220 um. At the typical corner's 0.7 V the shares are 5.6 mV and 11.9 mV.
      - 32 mW
 
 These are the specification's figures, and the power and drop analysis adds them to each memory instance. The
-power of the logic comes from the workload run on the final netlist.
+power of the logic comes from the workload run on the final netlist. On top of these figures the memories' views
+charge each clock edge at the macro's clock pin (1.345 pJ a rise and a fall), which the memory clock gates
+limit to the cycles with an access. A compiled memory that conditions its clock power on the select would save
+less from the gates than these views show.
 
 Budgets
 -------

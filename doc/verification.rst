@@ -217,6 +217,10 @@ The sign-off's mutation check inverts or fixes single bits of the RTL. These fau
    * - Normalizer never clears the full flag of its last bank group
      - A bag's groups are all written within the eight cycles of its last row's value chunks, and the
        sequencer, a quarter group per cycle, reaches the last group 28 cycles after the first.
+   * - Dot product's zero score with bit 13 set
+     - Bit 13 lies in the score's fraction. The score's only reader, the softmax, takes every score whose
+       exponent field is zero as zero and never looks at its fraction. This mutant was first drawn in release
+       1.1, whose gated pipelines changed the draw.
    * - Row-overflow event count stuck odd
      - The count then moves by two per event. Only eight dropped rows between two status snapshots would leave it
        unmoved, but rows arrive at most one per four cycles and snapshots follow about every 15 core cycles at
@@ -397,6 +401,13 @@ for every register. The second is an independent reading of the RTL. Our referen
 synthesis tool's own reader, so a misreading shared with synthesis would not show. Sign-off reads the RTL on
 its own, and that reading still leaves the 511 bits to random cycles. A full proof of those bits from an
 independent reading of the RTL was therefore not had.
+
+Release 1.1 gated the pipeline registers and the memory clocks. In its clean-checkout run (commit
+``bdb5245``, run ``slice-22``) the slice's rtl check leaves 543 of 33,973 compare points to random cycles:
+278 in the normalizer's third and fourth stages, 179 in the value lanes' ``p1_product`` and
+``p2_accumulator``, 82 in the softmax's ``product`` and ``multiply_vector`` and 4 in the dot product's
+``product_negatives``, again all products or sums of them. The top's check is a full proof. Our own proof
+of that run's final slice netlist against the RTL (``tools/netlist-equivalence.sh``) gave equivalent in 12 s.
 
 Limits of the bench
 -------------------

@@ -422,3 +422,73 @@ views are typical-only (sign-off's own notes). The instance table does not split
 power by pin, so the register item counts the whole power of those registers, not only their clock pins. The
 1% bound and the access rates hold for this workload only. The gating saving was computed from these figures
 and not run through the layout or sign-off, and its effect on the memories' clock timing was not checked.
+
+Release 1.1
+-----------
+
+The same script on the record runs of release 1.1 (commit ``bdb5245``, runs ``slice-22`` and ``top-14``)
+gives the breakdown below at 770 MHz, beside release 1.0's. The memories now draw 9.47 mW in a slice (16.91
+mW in 1.0) and 45.96 mW at the top (75.72 mW), since each memory's clock pin sees an edge only when the
+memory is selected. The slice's registers draw 1.08 mW less, because 3,272 of them load only with valid
+data, and its tree 0.35 mW less. At the top the tree, the memory feeds and the clock gates draw more than
+in 1.0, since the tree was rebuilt with a skew bound, and the 787 gated registers of the sweep controller
+save 0.18 mW. The top's own cells therefore fell by 3.7% only, against the target of 10%.
+
+.. list-table:: Own standard cells at 770 MHz (mW), release 1.0 and 1.1
+   :header-rows: 1
+
+   * - Group
+     - Slice 1.0
+     - Slice 1.1
+     - Top 1.0
+     - Top 1.1
+   * - Clock tree
+     - 2.259
+     - 1.910
+     - 2.062
+     - 2.214
+   * - Memory clock buffers (1.1: feed buffers)
+     - 0.055
+     - 0.071
+     - 0.210
+     - 0.147
+   * - Clock gates
+     - 0.011
+     - 0.036
+     - 0.018
+     - 0.050
+   * - Registers, clock pins included
+     - 6.348
+     - 5.268
+     - 3.851
+     - 3.670
+   * - Combinational logic
+     - 2.872
+     - 2.643
+     - 0.937
+     - 0.796
+   * - Repair buffers
+     - 0.912
+     - 0.851
+     - 3.634
+     - 3.355
+   * - Hold buffers
+     - 0.037
+     - 0.037
+     - 0.340
+     - 0.351
+   * - Port buffers
+     - 0.031
+     - 0.040
+     - 0.131
+     - 0.185
+   * - Own standard cells
+     - 12.525
+     - 10.856
+     - 11.183
+     - 10.769
+   * - Level's power, memories and slices included
+     - 29.432
+     - 20.330
+     - 204.634
+     - 138.052

@@ -35,3 +35,17 @@ top-12 crosstalk guard off; memories 70 ps early; views of slice-20,route,-16.0,
 top-13 as top-12 with the views of slice-21 and HB delay cells,final GDS,44.8,0,8.8,966,0,6169
 slice-eco-1 threshold swaps on 37 cells at 1250 ps,final GDS,20.1,0,7.3,143,0,7835
 top-eco-1 views of slice-eco-1; one delay cell for hold at 1250 ps,final GDS,39.4,0,4.9,966,0,6169
+slice-22a memory clocks gated and aimed at the slow corner; port buffers BUFx2 held (trial),final GDS,27.6,0,4.0,,0,
+slice-22b memory clocks aimed 50 ps ahead at the fast corner (trial),final GDS,40.9,0,9.9,,0,
+slice-22c input hold budget of 24 ps (trial),final GDS,50.2,0,10.2,,0,
+slice-22d no tap on the port's net; gates fed from beside their taps; gated pipelines (trial),final GDS,27.7,0,11.4,290,0,
+top-14a memory gates; port buffers; slice with hold budget (trial),final GDS,,,9.1,,0,
+top-14b memory feeds and a 40 ps skew bound; release 1.0 RTL (trial),final GDS,,,7.0,,0,
+top-14c as top-14b with the gated pipelines (trial),final GDS,,,11.2,,0,
+top-14d memory feeds without a skew bound (trial),final GDS,,,4.9,,0,
+top-14e memory feeds with a 100 ps skew bound (trial),final GDS,,,7.6,,0,
+top-14f as top-14c with gates of ICGx4 or larger and slew repair after hold (trial),final GDS,3.6,0,11.3,,0,
+slice-22 release 1.1 base (commit bdb5245),final GDS,27.7,0,11.4,290,0,7785
+top-14 release 1.1 base; 20 ps of setup margin (commit bdb5245),final GDS,36.6,0,10.4,138,0,
+slice-eco-2 threshold swaps on 183 cells at 1250 ps,final GDS,19.9,0,11.4,290,0,7785
+top-eco-2 views of slice-eco-2; threshold swaps on 5 cells at 1250 ps,final GDS,37.0,0,11.4,138,0,

@@ -3,67 +3,67 @@ attnpool,bench_sweep_cycles,2048
 attnpool,bench_value_lanes,8
 attnpool,bench_workload_end_ns,23644
 attnpool,bench_workload_start_ns,75
-attnpool,cell_area_um2,6168.81
+attnpool,cell_area_um2,6165.62
 attnpool,core_area_um2,181385
 attnpool,die_area_um2,183278
 attnpool,excepted_endpoints,294
 attnpool,exceptions,15
-attnpool,hold_slack_ns,0.001939
+attnpool,hold_slack_ns,0.011198
 attnpool,max_delays_ns,1.2987
 attnpool,period_ns,1.2987
-attnpool,power_mw,204.634
-attnpool,setup_slack_ns,0.057675
+attnpool,power_mw,138.052
+attnpool,setup_slack_ns,0.05345
 attnpool,sweep_cycles_at_16_lanes,1024
-attnpool,synth_cells,21635
-attnpool,timed_endpoints,49788
-attnpool,wire_length_um,1.05407e+06
+attnpool,synth_cells,21659
+attnpool,timed_endpoints,49826
+attnpool,wire_length_um,1.07556e+06
 attnpool_eco,bench_sweep_cycles,2048
 attnpool_eco,bench_value_lanes,8
 attnpool_eco,bench_workload_end_ns,23644
 attnpool_eco,bench_workload_start_ns,75
-attnpool_eco,cell_area_um2,6168.87
+attnpool_eco,cell_area_um2,6165.62
 attnpool_eco,core_area_um2,181385
 attnpool_eco,die_area_um2,183278
 attnpool_eco,excepted_endpoints,294
 attnpool_eco,exceptions,15
-attnpool_eco,hold_slack_ns,0.001939
+attnpool_eco,hold_slack_ns,0.011198
 attnpool_eco,max_delays_ns,1.25
 attnpool_eco,period_ns,1.25
-attnpool_eco,power_mw,209.562
-attnpool_eco,setup_slack_ns,0.04063
+attnpool_eco,power_mw,140.43
+attnpool_eco,setup_slack_ns,0.043506
 attnpool_eco,sweep_cycles_at_16_lanes,1024
-attnpool_eco,synth_cells,21635
-attnpool_eco,timed_endpoints,49788
-attnpool_eco,wire_length_um,1.05407e+06
+attnpool_eco,synth_cells,21659
+attnpool_eco,timed_endpoints,49826
+attnpool_eco,wire_length_um,1.07556e+06
 attnpool_slice,bench_sweep_cycles,2048
 attnpool_slice,bench_value_lanes,8
 attnpool_slice,bench_workload_end_ns,23644
 attnpool_slice,bench_workload_start_ns,75
-attnpool_slice,cell_area_um2,7835.18
+attnpool_slice,cell_area_um2,7784.68
 attnpool_slice,core_area_um2,22362.5
 attnpool_slice,die_area_um2,23042
 attnpool_slice,excepted_endpoints,0
 attnpool_slice,exceptions,2
-attnpool_slice,hold_slack_ns,0.010519
+attnpool_slice,hold_slack_ns,0.011152
 attnpool_slice,period_ns,1.2987
-attnpool_slice,power_mw,29.4319
-attnpool_slice,setup_slack_ns,0.057859
-attnpool_slice,synth_cells,38449
-attnpool_slice,timed_endpoints,46084
-attnpool_slice,wire_length_um,456746
+attnpool_slice,power_mw,20.3295
+attnpool_slice,setup_slack_ns,0.038751
+attnpool_slice,synth_cells,38382
+attnpool_slice,timed_endpoints,46126
+attnpool_slice,wire_length_um,473349
 attnpool_slice_eco,bench_sweep_cycles,2048
 attnpool_slice_eco,bench_value_lanes,8
 attnpool_slice_eco,bench_workload_end_ns,23644
 attnpool_slice_eco,bench_workload_start_ns,75
-attnpool_slice_eco,cell_area_um2,7835.18
+attnpool_slice_eco,cell_area_um2,7784.68
 attnpool_slice_eco,core_area_um2,22362.5
 attnpool_slice_eco,die_area_um2,23042
 attnpool_slice_eco,excepted_endpoints,0
 attnpool_slice_eco,exceptions,2
-attnpool_slice_eco,hold_slack_ns,0.010519
+attnpool_slice_eco,hold_slack_ns,0.011152
 attnpool_slice_eco,period_ns,1.25
-attnpool_slice_eco,power_mw,30.2352
-attnpool_slice_eco,setup_slack_ns,0.02697
-attnpool_slice_eco,synth_cells,38449
-attnpool_slice_eco,timed_endpoints,46084
-attnpool_slice_eco,wire_length_um,456746
+attnpool_slice_eco,power_mw,20.7855
+attnpool_slice_eco,setup_slack_ns,0.026156
+attnpool_slice_eco,synth_cells,38382
+attnpool_slice_eco,timed_endpoints,46126
+attnpool_slice_eco,wire_length_um,473349

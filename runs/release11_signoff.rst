@@ -1,0 +1,131 @@
+Release 1.1: sign-off of both revisions from a clean checkout
+=============================================================
+
+The release run started from a fresh clone of commit ``bdb5245`` with an empty build folder, with
+``make signoff SIGNOFF_FLAGS=--record`` at make's defaults: four steps at a time and four jobs for each
+sign-off run. It built the base and the ECO revision of both levels from the committed files (runs
+``slice-22``, ``top-14``, ``slice-eco-2`` and ``top-eco-2``), then ran the four sign-off configurations and
+the project's checks side by side. Two earlier clean-checkout runs of this release stopped on faults that
+later commits mend, and are described at the end.
+
+What ran
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make layout``: synthesis, both base levels to GDS, slice views, both ECO rounds to GDS
+     - built
+     - 4.6 min
+   * - Flat timing, base (1298.7 ps) and ECO (1250 ps), both modes at both corners
+     - pass: func setup +23.7 and +18.8 ps, hold +9.9 ps in both
+     - 19 s each
+   * - Scan shift through every chain, base and ECO netlists
+     - 20 of 20 slice chains and 94 of 94 top chains, in each revision
+     - 627 s and 531 s
+   * - Four-state reset check: RTL, base netlists, ECO netlists
+     - pass
+     - 2 s, 158 s, 167 s
+   * - ECO counts, equivalence of each ECO netlist with its frozen netlist
+     - pass: slice 183 cells touched (0.40%), top 5 (0.01%), 0 um moved
+     - 7 s, 2 s, 2 s
+   * - Target checks, clock reports
+     - pass
+     - 16 s, 8 s and 7 s
+   * - Self-tests of flat timing, scan shift, both reset checks, targets, ECO counts, ECO equivalence and the
+       power breakdown
+     - each failed its bad input, as it must
+     - 3.2 min in all
+   * - Sign-off, ``attnpool_slice``
+     - SIGNOFF PASS, 28 checks
+     - 24 min
+   * - Sign-off, ``attnpool_slice_eco``
+     - SIGNOFF PASS, 29 checks
+     - 25 min
+   * - Sign-off, ``attnpool``
+     - SIGNOFF PASS, 29 checks
+     - 60 min
+   * - Sign-off, ``attnpool_eco``
+     - killed by the kernel for memory after 6 min, then SIGNOFF PASS, 30 checks, 60 min, when run again from the same clone
+     -
+
+``make signoff`` took 88 minutes and counted 24 of its 25 steps passed. The ECO top's run was killed
+because two release runs of the slices were started beside make's four steps from outside, and four
+sign-off runs at once, two of them tops, took the machine's 47 GB. Within ``make signoff`` alone at most two
+tops run at once. The ECO top's record run was then repeated from the same clone with
+``make signoff-top-eco SIGNOFF_FLAGS=--record``, with nothing beside it but the release runs of the base top.
+
+Each configuration was also run with ``--release`` from the same clone (``SIGNOFF_OUT=build/signoff_release``):
+``attnpool_slice`` SIGNOFF PASS with 29 checks, ``attnpool_slice_eco`` SIGNOFF PASS with 30, while the tops' release runs had not finished at this commit.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``attnpool_slice``
+     - ``attnpool``
+     - ``attnpool_slice_eco``
+     - ``attnpool_eco``
+   * - Period
+     - 1298.7 ps
+     - 1298.7 ps
+     - 1250 ps
+     - 1250 ps
+   * - Setup, hold
+     - +38.8, +11.2 ps
+     - +53.4, +11.2 ps
+     - +26.2, +11.2 ps
+     - +43.5, +11.2 ps
+   * - Register skew, mean latency, slow corner
+     - 24.5, 322 ps
+     - 83.4, 591 ps
+     - 24.5, 322 ps
+     - 83.4, 591 ps
+   * - Power on the workload (slices included at the top)
+     - 20.33 mW
+     - 138.05 mW
+     - 20.79 mW
+     - 140.43 mW
+   * - Own standard cells
+     - 10.86 mW
+     - 10.77 mW
+     - 11.28 mW
+     - 11.17 mW
+   * - Static IR drop
+     - 0.295%
+     - 0.647%
+     - 0.307%
+     - 0.669%
+   * - Placed cells, synthesized cells
+     - 45,555, 38,382
+     - 43,575, 21,659
+     - 45,555, 38,382
+     - 43,575, 21,659
+
+Sign-off's notes that matter: the slice's rtl check leaves 543 of 33,973 compare points to random cycles
+(section "RTL against netlist" of the verification plan), the top's is a full proof; the top's mutants
+catch 26 of 30 and 20 of 20, with one new survivor explained in the verification plan; DRC runs on 51 of the
+slice's 252 windows and 378 of the top's 1,890.
+
+.. code-block:: text
+
+   SIGNOFF PASS attnpool_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS attnpool_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS attnpool: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Earlier runs of this release
+----------------------------
+
+The clean-checkout run of ``bc262c7`` failed the slice's slew check at three memory clock gates, whose taps
+were the clock port's own net (0.66 ns against 0.32 ns), its scan shift check on the larger clock gate cells,
+which had no simulation model, and its ECO count on a cell both resized and moved. It was stopped after the
+slice runs, whose other 27 checks passed. Commits ``aa55b2f``, ``975b904`` and ``cf37fed`` mend the three.
+The run of ``cf37fed`` failed flat timing at 1298.7 ps by 10.5 ps on ``res_tready`` into the result output's
+clock gate, and lost its slice runs to a full disk; commit ``bdb5245`` gives the top's repair 20 ps of setup
+margin.

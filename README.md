@@ -7,102 +7,121 @@ bags and returns one BF16 vector of 64 dimensions per bag. It is implemented in 
 four times, each slice with four memories of its own. The base revision runs at 770 MHz, and a timing ECO on
 the routed base raises it to 800 MHz.
 
-![Routed top level, run top-13: four slices in the north row and the sixteen history memories in the south row, with the routing up to M4. The buses on M5 to M7, which cover the memory row, are not drawn.](doc/images/attnpool_routed.png)
+![Routed top level, run top-14 of release 1.1: four slices in the north row and the sixteen history memories in the south row, with the routing up to M4. The buses on M5 to M7, which cover the memory row, are not drawn.](doc/images/attnpool_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 holds both revisions of both levels: the base at 770 MHz (`attnpool_slice`, `attnpool`) and the
-timing ECO at 800 MHz (`attnpool_slice_eco`, `attnpool_eco`). From a clean checkout, `make signoff` rebuilt
-all four layouts and passed every project check of both revisions, and the sign-off command's whole runs give
-SIGNOFF PASS on all four configurations. Each configuration was also run with `--release`, and all four give
-SIGNOFF PASS under the release bars (29, 30, 30 and 31 checks). The figures come from commits `33b1d45` (base)
-and `d1f7f9b` (ECO). One target stays open, the slice's hold buffers (2,235 against under 2,000), and stands
-in `signoff/pending` with its figure.
+**Release 1.1** (this version) lowers the power of both revisions and mends the top's clock tree. Each
+memory's clock is gated by its select, and the pipeline registers of the key and value paths are gated by
+their stages' valid flags. The memories' clocks are fed from beside their taps, the top's tree is built
+with a skew bound, port buffers are of the kit's buffer family, and the slice's inputs count hold from 24 ps.
+A clean checkout of commit `bdb5245` rebuilt all four layouts with `make signoff SIGNOFF_FLAGS=--record`, and 24 of
+its 25 steps passed: SIGNOFF PASS on `attnpool_slice`, `attnpool` and `attnpool_slice_eco`, and every
+project check of both revisions. The run of `attnpool_eco` was killed for memory, because two extra sign-off
+runs had been started beside it; run again from the same clone it gives SIGNOFF PASS (run record "Release
+1.1: sign-off of both revisions from a clean checkout"). Each configuration was also run with `--release`
+from that clone:
+the slices give SIGNOFF PASS under the release bars (29 and 30 checks), and the tops' release runs had not finished at this commit. Open targets stand in `signoff/pending` with their figures: the top's placed cells (2.01 times synthesis), its register skew (83.4 ps) and the power of its own cells (10.77 mW).
+
+**Release 1.0** is commit `06c03ee`, with its figures from the clean-checkout runs of `33b1d45` (base) and
+`d1f7f9b` (ECO). `make signoff` at that commit rebuilds it.
 
 ## Targets and measured results
 
-The table gives the specification's targets against the measurements of the release run, with the commit
-and run that gave each. Run records are in `runs/`; `runs/signoff.csv` holds the sign-off command's figures
-of the release run.
+The table gives the specification's and the release's targets against the sign-off figures of each
+release's clean-checkout run. Release 1.0's figures are from runs slice-21 and top-13 (commit `33b1d45`) and
+slice-eco-1 and top-eco-1 (`d1f7f9b`); release 1.1's from runs slice-22, top-14, slice-eco-2 and top-eco-2
+(commit `bdb5245`, run record "Release 1.1: sign-off of both revisions from a clean checkout"). Power is that
+of the locked workload. `runs/signoff.csv` holds the sign-off command's figures of the 1.1 runs.
 
-| Target | Specification | Base revision, 770 MHz | ECO revision, 800 MHz |
+| Figure | Target | Release 1.0, base / ECO | Release 1.1, base / ECO |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice: PASS, 28 checks; top: PASS, 29 checks (`33b1d45`, release run) | slice: PASS, 29 checks; top: PASS, 30 checks (`d1f7f9b`, release run) |
-| Core clock, slice | 1298.7 ps, 1250 ps; slow and fast corners, both modes | setup +57.9 ps, hold +10.5 ps (slice-21) | setup +27.0 ps, hold +10.5 ps (slice-eco-1) |
-| Core clock, top (slices by their views) | same | setup +57.7 ps, hold +1.9 ps; register skew 194 ps, port skew 41.5 ps (top-13) | setup +40.6 ps, hold +1.9 ps; register skew 194 ps, port skew 41.5 ps (top-eco-1) |
-| Flat timing across both levels | no negative slack, every mode and corner | func: setup +47.6 ps, hold +6.1 ps; shift: +869.5 and +6.1 ps | func: setup +20.1 ps, hold +8.0 ps; shift: +820.8 and +8.0 ps |
-| ECO changes | at most 3% of instances touched per level, moves of at most 5 um | | slice: 37 of 46,210 (0.08%), threshold swaps; top: 1 of 41,812, one delay cell added; largest move 0 um |
-| SLVT share | at most 25% per level | slice 3.8%, top 2.6% | slice 3.8%, top 2.6% |
-| Static IR drop | slice 0.8%, top 1.7% | slice 0.381% (29.4 mW); top 0.757% (204.6 mW with the slices) | slice 0.396% (30.2 mW); top 0.780% (209.6 mW with the slices) |
-| Throughput, scaled to 16 lanes | at most 1,050 cycles per 256-row sweep | 2,048 cycles at 8 lanes, 1,024 scaled (bench, both revisions' RTL) | same RTL |
-| Slice cells | planned 28,000, ceiling 56,000 | 38,449 synthesized, 46,206 placed | 46,206 placed |
-| Top cells | planned 17,000, ceiling 34,000 | 21,635 synthesized, 41,792 placed (1.93 times) | 41,793 placed |
-| Slice hold buffers | under 2,000 | 2,235, open (see Status) | same |
-| Memories | 16 x 256x128 at the top, 4 x 64x256 per slice | 32 placed | same |
-| Slice utilization | 53% at the start | 52.6% at the scan netlist, 57.2% routed | same |
-| Channels between slices | at most 12 um | 11.232 um | same |
-| Top outline | about 1.5:1; die area goals 23,050 and 183,300 um2 | top 537.03 x 341.28 um (183,278 um2, 1.574:1); slice 23,042 um2 | same |
-| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; slice 28/30 and 18/20, top 27/30 and 20/20 | same RTL and bench |
-| Scan | chains of at most about 800 flops, one domain each | slice 20 x 548 or 549; top 13 x 751 or 752 and 1 x 189; shift simulation passes on all 94 chains | passes on all 94 chains |
-| DRC, LVS, router | clean | 0 router violations, LVS pass; DRC clean on the windows the command draws (51 of the slice's 252, 378 of the top's 1,890) | same, DRC clean on 378 of the top's 1,890 windows |
+| Sign-off | SIGNOFF PASS at every level | PASS on all four configurations | PASS on all four configurations |
+| Power, slice | 1.1: at most 25.0 / 25.7 mW | 29.43 / 30.24 mW | 20.33 / 20.79 mW |
+| Power, block (four slices and the top) | 1.1: at most 173.9 / 178.1 mW | 204.63 / 209.56 mW | 138.05 / 140.43 mW |
+| Power of the slice's own standard cells | 1.1: at most 11.28 / 11.71 mW | 12.53 / 13.01 mW | 10.86 / 11.28 mW |
+| Power of the top's own standard cells | 1.1: at most 10.06 / 10.44 mW | 11.18 / 11.60 mW | 10.77 / 11.17 mW, open |
+| Core clock, slice | 1298.7 ps, 1250 ps; slow and fast corners, both modes | setup +57.9 / +27.0 ps, hold +10.5 / +10.5 ps | setup +38.8 / +26.2 ps, hold +11.2 / +11.2 ps |
+| Core clock, top (slices by their views) | same; 1.1: hold at least +5 ps | setup +57.7 / +40.6 ps, hold +1.9 / +1.9 ps | setup +53.4 / +43.5 ps, hold +11.2 / +11.2 ps; port skew 35.8 ps |
+| Register skew and latency, slow corner | 1.1: top skew at most 80 ps and latency at most 1.0's; slice skew at most 60 ps | top 194 ps, 595 ps; slice 60 ps, 428 ps | top 83.4 ps (open), 591 ps; slice 24.5 ps, 322 ps |
+| Flat timing across both levels | no negative slack, every mode and corner | func: setup +47.6 / +20.1 ps, hold +6.1 / +8.0 ps | func: setup +23.7 / +18.8 ps, hold +9.9 / +9.9 ps; shift: hold +9.9 ps |
+| Top placed cells | 1.1: at most 1.5 times synthesis | 41,792 for 21,635 (1.93) | 43,575 for 21,659 (2.01), open |
+| Slice hold buffers | under 2,000 | 2,235, open | 1,523 |
+| Port buffers | 1.1: the kit's buffer family, sized for the load | `HB1xp67` delay cells | `BUFx2` to `BUFx6f` by fanout (slice 512, top 1,043 `BUFx2`) |
+| ECO changes | at most 3% of instances per level, moves of at most 5 um | slice 37 (0.08%), top 1 (one delay cell); 0 um | slice 183 (0.40%) and top 5 (0.01%) threshold swaps; 0 um |
+| SLVT share | at most 25% per level | slice 3.8%, top 2.6% (ECO) | slice 4.7% / 5.0%, top 3.6% / 3.6% |
+| Static IR drop | slice 0.8%, top 1.7% | slice 0.381% / 0.396%, top 0.757% / 0.780% | slice 0.295% / 0.307%, top 0.647% / 0.669% |
+| Throughput, scaled to 16 lanes | at most 1,050 cycles per 256-row sweep | 1,024 (2,048 at 8 lanes) | same |
+| Slice cells | planned 28,000, ceiling 56,000 | 38,449 synthesized, 46,206 placed | 38,382 synthesized, 45,555 placed |
+| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; slice 28/30 and 18/20, top 27/30 and 20/20 | 100% and 100%; slice 28/30 and 18/20, top 26/30 and 20/20 |
+| Scan | chains of at most about 800 flops, one domain each | shift simulation passes on all 94 chains | same chains; passes on all 94 in both revisions |
+| DRC, LVS, router | clean | 0 router violations, LVS pass, DRC clean on the drawn windows | same |
+| Top outline | about 1.5:1; die area goals 23,050 and 183,300 um2 | top 537.03 x 341.28 um (1.574:1); slice 23,042 um2 | unchanged |
 
-Base figures come from the release run of commit `33b1d45` and ECO figures from that of `d1f7f9b`
-(run record "Release 1.0: sign-off of both revisions from a clean checkout"); flat timing, scan, four-state,
-ECO counts and target checks from the same clean checkout's `make signoff`. Timing through the memories,
-their power and the drop rest on typical-only memory views and are estimates.
+The own standard cells are a level's power less its memories and slices. The 1.1 targets are release 1.0's
+figures less 15% for power and less 10% for the own cells. Timing through the memories, their power and the
+drop rest on typical-only memory views and are estimates, and most of the power saved by the memory clock
+gates rests on those views charging an unselected memory's clock on every edge (run record "Release 1.0:
+power by group of cells", section "Gating the memory clocks").
 
-Outlines, frozen with the RTL:
+Outlines, frozen with the RTL and unchanged since release 1.0:
 
 | Level | Die (um) | Core (um) | Core area | Utilization that sized it |
 |---|---|---|---|---|
-| `attnpool_slice` | 113.184 x 203.580 (23,042 um2) | 111.024 x 201.420 | 22,362 um2 | 53% of the free area (52.6% measured at the scan netlist) |
+| `attnpool_slice` | 113.184 x 203.580 (23,042 um2) | 111.024 x 201.420 | 22,362 um2 | 53% of the free area (52.4% measured at the scan netlist) |
 | `attnpool` | 537.030 x 341.280 (183,278 um2) | 534.870 x 339.120 | 181,385 um2 | set by the slice row and the memory row |
 
 ## Freeze points
 
-- RTL: frozen at commit `255b6ac`, the last change to `rtl/`. A later RTL change needs a reason from a report, a
-  review finding or a failing test, named in its commit message.
-- Base layout: commit `84c8738` is the first whose `make layout` rebuilds the base databases that the ECO starts
-  from (runs slice-21 and top-13). From it on, floorplan, macros, pins, power grid and clock tree are frozen;
-  later commits add the ECO rounds in `eco/` and leave the base's scripts as they are.
+- RTL: frozen at commit `255b6ac` for release 1.0. Release 1.1 changed it twice, each for a reason from the
+  1.0 power breakdown: each memory's clock gated by its select (`3876c07`), and the key and value pipelines'
+  data registers gated by their stages' valid flags (`2ddbe60`). Both passed the locked bench, coverage,
+  mutants and the four-state reset check.
+- Base layout: commit `bdb5245` builds release 1.1's base (runs slice-22 and top-14), from which the ECO
+  rounds in `eco/` start; `84c8738` did so for release 1.0. Pins, pin order, outline, macros and their
+  places, the supply grid and the bump points are those of release 1.0.
 
 ## Status
 
-Closed:
+Closed in release 1.1:
 
-- Both levels of both revisions: routed to GDS from committed files, and signed off as above. The ECO is
-  two rounds of scripts in `eco/`, one a level, on the frozen base's routed databases: 37 threshold swaps in
-  the slice, one delay cell at the top (run record "Timing ECO, round 1: threshold swaps at 800 MHz").
-- The base's buffers, broken down by stage, net class and repair, and cut at their causes: the router's
-  crosstalk buffering on nets into the slices turned off, the memories clocked 70 ps ahead of their
-  registers, and the slice's scan chains reordered by clock leaf after the tree. The top fell from 77,145 to
-  41,792 placed cells and the slice's hold buffers from 7,202 to 2,235 (run record "Base: repair and hold
-  buffers cut at their causes").
-- The project's own checks of both revisions in `make signoff`: flat timing across the hierarchy, the scan
-  shift simulation through every chain, the four-state reset check on RTL and on the final netlists, the ECO
-  counts and equivalence proofs, the target checks and the clock reports, each with a self-test that fails on
-  a bad input.
-- Hand-off views of both revisions (`make handoff`): GDS, netlist, SPEF, SDC by mode, and LEF and Liberty at
-  the slow, typical and fast corners for both levels (integration notes).
+- Power: the slice draws 20.33 mW at 770 MHz against 29.43 mW, and the block 138.05 mW against 204.63 mW (140.43 against 209.56 mW at 800 MHz). The power
+  breakdown of the 1.0 runs, the three largest items that no timing or function needs, and the saving of each
+  lever are in the run records "Release 1.0: power by group of cells" and "Release 1.1: power, buffers and
+  the top's clock tree".
+- The top's clock tree: the causes of release 1.0's 194 ps skew (memory clock buffers on weak trunk nets,
+  early gated branches) and of the flow's disagreement with sign-off on hold (the router's extraction reads
+  14% more capacitance) are in the run record "Top: clock skew and flow timing against sign-off".
+  The top's register skew fell from 194 to 83.4 ps and its mean latency from 595 to 591 ps; its worst hold slack at sign-off is +11.2 ps in both revisions, against +1.9 ps.
+- Slice hold buffers: 1,523, under the target of 2,000 (pending row closed).
+- Port buffers: `BUFx2`, sized by fanout after placement and held; the ECO rounds may change their
+  threshold voltage.
+- The project's own checks of both revisions, each with its self-test, in `make signoff`.
+- Hand-off views of both revisions (`make handoff`), with release 1.1's figures in the integration notes.
 
-Open, listed with its figure in `signoff/pending`:
+Open, listed with its figure and cause in `signoff/pending`:
 
-- Slice hold buffers: 2,235 against the target of under 2,000, after three attempts (HB delay cells, scan
-  chains by clock leaf, memories clocked early). 1,024 of them sit on the 256 `q_data` inputs, whose
-  registers are clocked after the port budgets' reference register.
+- Top placed cells: 43,575 for 21,659 synthesized (2.01 times, target at most 1.5). Hold buffers (9,251) on
+  ports whose registers are clocked after the budgets' reference and repair buffers (10,933) on the long nets
+  across the die make up most of it.
+- Top register skew: 83.4 ps at sign-off against the target of 80 ps, where the flow's own report reads 70.0
+  ps. The rest lies in the difference between the router's extraction and sign-off's on the routed tree.
+- Power of the top's own standard cells: 10.77 and 11.17 mW against 10.06 and 10.44 mW. Only the sweep
+  controller's registers were gated at the top, and the rebuilt tree draws a little more than 1.0's.
 
 Known limits of what was run: the sign-off command's DRC checks a drawn sample of each level's windows (20%)
 and does not judge the rules that the kit's stock blocks break too; the memories have typical-only views, so
 timing through them, their power and the drop are estimates; ASAP7 has one extraction rules file, so the
-SPEF of each corner holds the same parasitics; the top's clock skew between registers is 194 ps at the slow
-corner (port registers within 41.5 ps of the mean), and its worst hold slack, +1.9 ps, is a scan hop behind one
-of the history buffer's clock gates; the router picks the `HB1xp67` delay cell as its port buffer, since it is
-the smallest buffer that the layout may use. No glitch-noise (crosstalk) analysis runs on either level, and the
-router's own crosstalk buffering is on in the slice and off at the top (integration notes, section "Crosstalk
-noise"). Sign-off's comparison of the slice's RTL with its netlist leaves 511 of 33,968 compare points, all
-multiplier products or their sums, to 20,000 random cycles. Our own proof covers them at the slice's outputs
-and memory pins on its synthesized and final netlists, but not register by register and not from an
-independent reading of the RTL (*Verification*, section "RTL against netlist").
+SPEF of each corner holds the same parasitics. No glitch-noise (crosstalk) analysis runs on either level,
+and the router's own crosstalk buffering is on in the slice and off at the top (integration notes, section
+"Crosstalk noise"). Sign-off's comparison of the slice's RTL with its netlist leaves 543 of 33,973 compare
+points, all multiplier products or their sums, to 20,000 random cycles in release 1.1 (511 of 33,968 in
+1.0); the top's is a full proof. Our own proof covers those points at the slice's outputs and memory pins, but
+not register by register and not from an independent reading of the RTL (*Verification*, section "RTL
+against netlist"). The flow times its repairs on the router's extraction, which reads more capacitance than
+sign-off's, so margins in the flow (15 ps of hold and 20 ps of setup at the top) stand in for timing on
+sign-off's extraction. The key-side unit bench passes; the value-side unit bench (`tests/unit/slice_value`)
+fails its eight 16-lane cases, as it did at release 1.0, because the design is built at 8 lanes.
 
 ## Layout of the repository
 
@@ -136,15 +155,20 @@ reset and target checks.
 
 `make layout` builds every layout from the committed files: the slice to GDS and its views, the top to GDS,
 then the ECO rounds on both (`make slice-eco`, `make slice-eco-views`, `make top-eco`). `make signoff` builds
-them and runs the project's checks of both revisions, then the sign-off command's whole run on
-`attnpool_slice`, `attnpool`, `attnpool_slice_eco` and `attnpool_eco`. `SIGNOFF_FLAGS=--record` writes each
-run's figures to `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars; the command takes
-the two in runs of their own. Only SIGNOFF PASS counts as signed off. `make handoff` writes the hand-off
-views of both revisions into `build/handoff/` (see the integration notes).
+them, then runs the sign-off command's whole run on `attnpool_slice`, `attnpool`, `attnpool_slice_eco` and
+`attnpool_eco` and the project's checks of both revisions, four steps at a time (`SIGNOFF_PARALLEL`), each
+top's run after its slice's. Each step leaves its log and verdict in `build/signoff_steps`.
+`SIGNOFF_FLAGS=--record` writes each run's figures to `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies
+the release bars; the command takes the two in runs of their own. Only SIGNOFF PASS counts as signed off.
+`make handoff` writes the hand-off views of both revisions into `build/handoff/` (see the integration notes).
+`make power-breakdown` splits each sign-off run's power by group of cells.
 
-Measured times on this machine: `make layout` 6.3 minutes from a clean checkout; the project's checks of
-both revisions 34 minutes; the sign-off command's whole runs at `-j 5` took 25 minutes on each slice
-configuration and 58 minutes on the base top, set by DRC.
+Measured times on this machine, from a clean checkout of `bdb5245` at make's defaults (run record "Release
+1.1: sign-off of both revisions from a clean checkout"): `make layout` 4.6 minutes; `make signoff` 88
+minutes in all, set by the slice's sign-off run (24 minutes) followed by the base top's (60 minutes, most of
+it DRC); the project's checks run beside them, the longest being the scan shift simulation (10 minutes).
+`make handoff` takes under 2 minutes. A top's sign-off run needs about 11 GB, so no more than two should run
+at once on a 47 GB machine.
 
 Other targets: `make slice-synth`, `make slice-place`, `make slice-cts`, `make slice-final`, `make slice-views`,
 `make top-synth`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make flat-timing`,
