@@ -59,7 +59,7 @@ tops run at once. The ECO top's record run was then repeated from the same clone
 ``make signoff-top-eco SIGNOFF_FLAGS=--record``, with nothing beside it but the release runs of the base top.
 
 Each configuration was also run with ``--release`` from the same clone (``SIGNOFF_OUT=build/signoff_release``):
-``attnpool_slice`` SIGNOFF PASS with 29 checks, ``attnpool_slice_eco`` SIGNOFF PASS with 30, while the tops' release runs had not finished at this commit.
+``attnpool_slice`` SIGNOFF PASS with 29 checks, ``attnpool_slice_eco`` SIGNOFF PASS with 30, ``attnpool`` SIGNOFF PASS with 30 (60 min) and ``attnpool_eco`` SIGNOFF PASS with 31 (63 min).
 
 Results
 -------

@@ -21,7 +21,7 @@ project check of both revisions. The run of `attnpool_eco` was killed for memory
 runs had been started beside it; run again from the same clone it gives SIGNOFF PASS (run record "Release
 1.1: sign-off of both revisions from a clean checkout"). Each configuration was also run with `--release`
 from that clone:
-the slices give SIGNOFF PASS under the release bars (29 and 30 checks), and the tops' release runs had not finished at this commit. Open targets stand in `signoff/pending` with their figures: the top's placed cells (2.01 times synthesis), its register skew (83.4 ps) and the power of its own cells (10.77 mW).
+all four give SIGNOFF PASS under the release bars (29, 30, 30 and 31 checks). Open targets stand in `signoff/pending` with their figures: the top's placed cells (2.01 times synthesis), its register skew (83.4 ps) and the power of its own cells (10.77 mW).
 
 **Release 1.0** is commit `06c03ee`, with its figures from the clean-checkout runs of `33b1d45` (base) and
 `d1f7f9b` (ECO). `make signoff` at that commit rebuilds it.
@@ -47,7 +47,7 @@ of the locked workload. `runs/signoff.csv` holds the sign-off command's figures 
 | Flat timing across both levels | no negative slack, every mode and corner | func: setup +47.6 / +20.1 ps, hold +6.1 / +8.0 ps | func: setup +23.7 / +18.8 ps, hold +9.9 / +9.9 ps; shift: hold +9.9 ps |
 | Top placed cells | 1.1: at most 1.5 times synthesis | 41,792 for 21,635 (1.93) | 43,575 for 21,659 (2.01), open |
 | Slice hold buffers | under 2,000 | 2,235, open | 1,523 |
-| Port buffers | 1.1: the kit's buffer family, sized for the load | `HB1xp67` delay cells | `BUFx2` to `BUFx6f` by fanout (slice 512, top 1,043 `BUFx2`) |
+| Port buffers | 1.1: the kit's buffer family, sized for the load | `HB1xp67` delay cells | `BUFx2` on every port, since each drives at most four pins (the rule takes `BUFx3` to `BUFx6f` for more): slice 512, top 1,043, one of them LVT after the top's ECO |
 | ECO changes | at most 3% of instances per level, moves of at most 5 um | slice 37 (0.08%), top 1 (one delay cell); 0 um | slice 183 (0.40%) and top 5 (0.01%) threshold swaps; 0 um |
 | SLVT share | at most 25% per level | slice 3.8%, top 2.6% (ECO) | slice 4.7% / 5.0%, top 3.6% / 3.6% |
 | Static IR drop | slice 0.8%, top 1.7% | slice 0.381% / 0.396%, top 0.757% / 0.780% | slice 0.295% / 0.307%, top 0.647% / 0.669% |
