@@ -202,8 +202,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top_plac
 	rm -f $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
 	$(TOP_ORFS) place
 
-TOP_CTS_SCRIPTS := $(addprefix flow/,attnpool/stage_cts.mk clock_tree.tcl memory_clocks.tcl \
-	attnpool/after_tree.tcl repair_after_tree.tcl)
+TOP_CTS_SCRIPTS := $(addprefix flow/,attnpool/stage_cts.mk attnpool/before_tree.tcl clock_tree.tcl memory_clocks.tcl \
+	attnpool/after_tree.tcl scan_reorder.tcl repair_after_tree.tcl attnpool/after_global_route.tcl clock_trim.tcl \
+	repair_after_hold.tcl) $(TOP_TOOL_CTS_FILES)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top_cts,$(TOP_CTS_SCRIPTS))
 	rm -f $(TOP_RESULTS)/4_1_cts.odb

@@ -1,14 +1,19 @@
 # clock tree, then repair against budgets that follow the tree
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/attnpool/before_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/attnpool/after_tree.tcl
 export FLOW_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
-# The flow reads hold up to 9 ps above sign-off at the top, because the router extracts about 14% more
-# capacitance than sign-off does (run record "Top: clock skew and flow timing against sign-off").
-export HOLD_SLACK_MARGIN = 15
+# With the estimates by rules the flow's hold lies within 10 ps of its extraction at global route, and the
+# extraction reads port paths about 5 ps above sign-off, which picks the budgets' reference register in
+# each corner (run record "Release 1.1: the top's buffers and clock again").
+export HOLD_SLACK_MARGIN = 12
 # The result output's clock gate sits about 200 ps ahead of the register mean, and res_tready reaches it with
 # a third of the period; flat timing read that path 14 ps below the flow, so repair keeps 20 ps in hand.
 export SETUP_SLACK_MARGIN = 20
 export MEMORY_CLOCK_LEAD = 50
 export MEMORY_CLOCK_FEED = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/repair_after_hold.tcl
+# After global route, gated branches more than 8 ps early at the slow corner get a delay cell in front of their
+# gate (clock_trim.tcl), then slew and capacitance are repaired once more
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/attnpool/after_global_route.tcl
+export CLOCK_TRIM_EARLY = 8
+export CLOCK_TRIM_CLOCK = core_clk
