@@ -23,3 +23,7 @@ include tools/eco.mk
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 40
 TOP_TOOL_HOOKS := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/noise_cures_off.tcl 'CTS_ARGS=$(TOP_CTS_ARGS)'
 TOP_TOOL_HOOK_FILES := tools/noise_cures_off.tcl
+# top, from the tree on: estimates by the extraction rules (see estimates_by_rules.tcl); placement keeps the
+# platform's values, with which it met timing by more
+TOP_TOOL_HOOKS += ESTIMATES_TCL=$(CURDIR)/tools/estimates_by_rules.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/estimates_by_rules.tcl
+TOP_TOOL_CTS_FILES := tools/estimates_by_rules.tcl
