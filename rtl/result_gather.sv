@@ -34,7 +34,6 @@ module result_gather import attnpool_pkg::*; (
 
   // sweep records
   logic [1:0]               record_store [RECORD_DEPTH];
-  logic                     record_clock;
   logic [POINTER_WIDTH-1:0] record_write;
   logic [POINTER_WIDTH-1:0] record_read;
   logic [POINTER_WIDTH:0]   records;
@@ -68,16 +67,10 @@ module result_gather import attnpool_pkg::*; (
   // sweep records, oldest first
   assign record_take = records != '0 && !candidate_active;
 
-  // The record queue's entries load only with a valid record, behind a gate that it opens.
-  clock_gate u_record_gate (
-    .clk         (clk),
-    .enable      (record_valid),
-    .test_enable (scan_en),
-    .gated_clk   (record_clock)
-  );
-
-  always_ff @(posedge record_clock) begin
-    record_store[record_write] <= record_size;
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      record_store[record_write] <= record_size;
+    end
   end
 
   always_ff @(posedge clk) begin
