@@ -21,7 +21,7 @@ RULES = [
     ("cell", r"(ICG)", "clock gates", None),
     ("cell", r"(DFF|SDF|DHL|DLL|ASYNC_DFF)", "registers", None),
     ("cell", r"(FILLER|DECAP|TAPCELL)", "fill and tap", None),
-    ("name", r"(clkbuf|clkload)_", "clock tree", None),
+    ("name", r"(clkbuf|clkload|clock_trim)_", "clock tree", None),
     ("name", r"(memory_clock|memory_feed)_", "memory clock buffers", None),
     ("name", r"(hold|eco_hold)\d", "hold buffers", None),
     ("name", r"(input|output)\d", "port buffers", None),
