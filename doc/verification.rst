@@ -402,8 +402,9 @@ synthesis tool's own reader, so a misreading shared with synthesis would not sho
 its own, and that reading still leaves the 511 bits to random cycles. A full proof of those bits from an
 independent reading of the RTL was therefore not had.
 
-Release 1.1 gated the pipeline registers and the memory clocks. In its clean-checkout run (commit
-``bdb5245``, run ``slice-22``) the slice's rtl check leaves 543 of 33,973 compare points to random cycles:
+Release 1.1 gated the pipeline registers and the memory clocks. In its clean-checkout runs (commits
+``bdb5245`` and ``3d4548e``, runs ``slice-22`` and ``slice-23``, whose slice netlists are the same) the slice's
+rtl check leaves 543 of 33,973 compare points to random cycles:
 278 in the normalizer's third and fourth stages, 179 in the value lanes' ``p1_product`` and
 ``p2_accumulator``, 82 in the softmax's ``product`` and ``multiply_vector`` and 4 in the dot product's
 ``product_negatives``, again all products or sums of them. The top's check is a full proof. Our own proof

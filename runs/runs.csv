@@ -49,3 +49,15 @@ slice-22 release 1.1 base (commit bdb5245),final GDS,27.7,0,11.4,290,0,7785
 top-14 release 1.1 base; 20 ps of setup margin (commit bdb5245),final GDS,36.6,0,10.4,138,0,
 slice-eco-2 threshold swaps on 183 cells at 1250 ps,final GDS,19.9,0,11.4,290,0,7785
 top-eco-2 views of slice-eco-2; threshold swaps on 5 cells at 1250 ps,final GDS,37.0,0,11.4,138,0,
+top-15a estimates by rules from the tree on; hold margin 10 ps; top-14 placement (trial),global route,54.6,0,10.0,,,
+top-15b rules from placement on; no buffering in timing-driven placement (trial),global route,16.8,0,11.6,,,
+top-15d as top-15a with scan chains reordered by clock leaf (trial),global route,50.7,0,10.3,,,
+top-15h rules from placement on; chains reordered (trial),global route,-6.7,0,11.4,,,
+top-15t as top-15d with a hold margin of 12 ps (trial),global route,52.9,0,12.7,,,
+top-15q as top-15t with early gated branches trimmed after global route (trial),global route,52.9,0,12.7,,,
+top-15r as top-15q with the scan enable's tree rebuilt after placement (trial),global route,31.9,0,12.2,,,
+top-15g as top-15t on the netlist with 424 more registers gated (trial),global route,40.1,0,12.3,,,
+slice-23 release 1.1 base; as slice-22 (commit 3d4548e),final GDS,27.7,0,11.4,290,0,7785
+top-15 release 1.1 base; estimates by rules; chains by leaf; early gated branches trimmed (commit 3d4548e),final GDS,42.7,0,12.5,,0,5725
+slice-eco-3 threshold swaps on 183 cells at 1250 ps; as slice-eco-2,final GDS,19.9,0,11.4,290,0,7785
+top-eco-3 views of slice-eco-3; no edit at 1250 ps,final GDS,41.2,0,6.0,,0,5725

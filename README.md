@@ -7,21 +7,25 @@ bags and returns one BF16 vector of 64 dimensions per bag. It is implemented in 
 four times, each slice with four memories of its own. The base revision runs at 770 MHz, and a timing ECO on
 the routed base raises it to 800 MHz.
 
-![Routed top level, run top-14 of release 1.1: four slices in the north row and the sixteen history memories in the south row, with the routing up to M4. The buses on M5 to M7, which cover the memory row, are not drawn.](doc/images/attnpool_routed.png)
+![Routed top level, run top-15 of release 1.1: four slices in the north row and the sixteen history memories in the south row, with the routing up to M4. The buses on M5 to M7, which cover the memory row, are not drawn.](doc/images/attnpool_routed.png)
 
 ## Releases
 
 **Release 1.1** (this version) lowers the power of both revisions and mends the top's clock tree. Each
 memory's clock is gated by its select, and the pipeline registers of the key and value paths are gated by
 their stages' valid flags. The memories' clocks are fed from beside their taps, the top's tree is built
-with a skew bound, port buffers are of the kit's buffer family, and the slice's inputs count hold from 24 ps.
-A clean checkout of commit `bdb5245` rebuilt all four layouts with `make signoff SIGNOFF_FLAGS=--record`, and 24 of
-its 25 steps passed: SIGNOFF PASS on `attnpool_slice`, `attnpool` and `attnpool_slice_eco`, and every
-project check of both revisions. The run of `attnpool_eco` was killed for memory, because two extra sign-off
-runs had been started beside it; run again from the same clone it gives SIGNOFF PASS (run record "Release
-1.1: sign-off of both revisions from a clean checkout"). Each configuration was also run with `--release`
-from that clone:
-all four give SIGNOFF PASS under the release bars (29, 30, 30 and 31 checks). Open targets stand in `signoff/pending` with their figures: the top's placed cells (2.01 times synthesis), its register skew (83.4 ps) and the power of its own cells (10.77 mW).
+with a skew bound and its early gated branches are trimmed after global route, the top's estimates follow the
+extraction rules from the tree on, its scan chains follow the clock leaves, port buffers are of the kit's
+buffer family, and the slice's inputs count hold from 24 ps. A clean checkout of commit `3d4548e` rebuilt all
+four layouts with `make signoff SIGNOFF_FLAGS=--record` in 96 minutes, and 24 of its 25 steps passed: SIGNOFF
+PASS on `attnpool_slice`, `attnpool` and `attnpool_slice_eco`, and every project check of both revisions (run
+record "Release 1.1: sign-off of both revisions from a clean checkout"). The top met 800 MHz without any
+change, so its ECO revision is the base layout, and the sign-off command's frozen check stops on a revision
+equal to its frozen start: `attnpool_eco` passes its other 29 checks and stands open on that one item, a
+`tool:` row in `signoff/pending`, with the project's ECO counts and ECO equivalence checks standing in. Open
+targets stand in `signoff/pending` with their figures: the top's placed cells (1.76 times synthesis) and the
+power of its own cells (10.35 mW). The first release run, of commit `bdb5245`, is described in the same run
+record.
 
 **Release 1.0** is commit `06c03ee`, with its figures from the clean-checkout runs of `33b1d45` (base) and
 `d1f7f9b` (ECO). `make signoff` at that commit rebuilds it.
@@ -30,27 +34,27 @@ all four give SIGNOFF PASS under the release bars (29, 30, 30 and 31 checks). Op
 
 The table gives the specification's and the release's targets against the sign-off figures of each
 release's clean-checkout run. Release 1.0's figures are from runs slice-21 and top-13 (commit `33b1d45`) and
-slice-eco-1 and top-eco-1 (`d1f7f9b`); release 1.1's from runs slice-22, top-14, slice-eco-2 and top-eco-2
-(commit `bdb5245`, run record "Release 1.1: sign-off of both revisions from a clean checkout"). Power is that
+slice-eco-1 and top-eco-1 (`d1f7f9b`); release 1.1's from runs slice-23, top-15, slice-eco-3 and top-eco-3
+(commit `3d4548e`, run record "Release 1.1: sign-off of both revisions from a clean checkout"). Power is that
 of the locked workload. `runs/signoff.csv` holds the sign-off command's figures of the 1.1 runs.
 
 | Figure | Target | Release 1.0, base / ECO | Release 1.1, base / ECO |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS on all four configurations | PASS on all four configurations |
+| Sign-off | SIGNOFF PASS at every level | PASS on all four configurations | PASS on three; `attnpool_eco` open on its frozen check alone (`tool:` row) |
 | Power, slice | 1.1: at most 25.0 / 25.7 mW | 29.43 / 30.24 mW | 20.33 / 20.79 mW |
-| Power, block (four slices and the top) | 1.1: at most 173.9 / 178.1 mW | 204.63 / 209.56 mW | 138.05 / 140.43 mW |
+| Power, block (four slices and the top) | 1.1: at most 173.9 / 178.1 mW | 204.63 / 209.56 mW | 137.63 / 140.00 mW |
 | Power of the slice's own standard cells | 1.1: at most 11.28 / 11.71 mW | 12.53 / 13.01 mW | 10.86 / 11.28 mW |
-| Power of the top's own standard cells | 1.1: at most 10.06 / 10.44 mW | 11.18 / 11.60 mW | 10.77 / 11.17 mW, open |
+| Power of the top's own standard cells | 1.1: at most 10.06 / 10.44 mW | 11.18 / 11.60 mW | 10.35 / 10.74 mW, open |
 | Core clock, slice | 1298.7 ps, 1250 ps; slow and fast corners, both modes | setup +57.9 / +27.0 ps, hold +10.5 / +10.5 ps | setup +38.8 / +26.2 ps, hold +11.2 / +11.2 ps |
-| Core clock, top (slices by their views) | same; 1.1: hold at least +5 ps | setup +57.7 / +40.6 ps, hold +1.9 / +1.9 ps | setup +53.4 / +43.5 ps, hold +11.2 / +11.2 ps; port skew 35.8 ps |
-| Register skew and latency, slow corner | 1.1: top skew at most 80 ps and latency at most 1.0's; slice skew at most 60 ps | top 194 ps, 595 ps; slice 60 ps, 428 ps | top 83.4 ps (open), 591 ps; slice 24.5 ps, 322 ps |
-| Flat timing across both levels | no negative slack, every mode and corner | func: setup +47.6 / +20.1 ps, hold +6.1 / +8.0 ps | func: setup +23.7 / +18.8 ps, hold +9.9 / +9.9 ps; shift: hold +9.9 ps |
-| Top placed cells | 1.1: at most 1.5 times synthesis | 41,792 for 21,635 (1.93) | 43,575 for 21,659 (2.01), open |
+| Core clock, top (slices by their views) | same; 1.1: hold at least +5 ps | setup +57.7 / +40.6 ps, hold +1.9 / +1.9 ps | setup +66.2 / +49.2 ps, hold +6.9 / +6.9 ps; port skew 35.9 ps |
+| Register skew and latency, slow corner | 1.1: top skew at most 80 ps and latency at most 1.0's; slice skew at most 60 ps | top 194 ps, 595 ps; slice 60 ps, 428 ps | top 68.3 ps, 584 ps; slice 24.5 ps, 322 ps |
+| Flat timing across both levels | no negative slack, every mode and corner | func: setup +47.6 / +20.1 ps, hold +6.1 / +8.0 ps | func: setup +27.7 / +18.6 ps, hold +9.2 / +9.2 ps; shift: hold +9.2 ps |
+| Top placed cells | 1.1: at most 1.5 times synthesis | 41,792 for 21,635 (1.93) | 38,078 for 21,659 (1.76), open |
 | Slice hold buffers | under 2,000 | 2,235, open | 1,523 |
-| Port buffers | 1.1: the kit's buffer family, sized for the load | `HB1xp67` delay cells | `BUFx2` on every port, since each drives at most four pins (the rule takes `BUFx3` to `BUFx6f` for more): slice 512, top 1,043, one of them LVT after the top's ECO |
-| ECO changes | at most 3% of instances per level, moves of at most 5 um | slice 37 (0.08%), top 1 (one delay cell); 0 um | slice 183 (0.40%) and top 5 (0.01%) threshold swaps; 0 um |
-| SLVT share | at most 25% per level | slice 3.8%, top 2.6% (ECO) | slice 4.7% / 5.0%, top 3.6% / 3.6% |
-| Static IR drop | slice 0.8%, top 1.7% | slice 0.381% / 0.396%, top 0.757% / 0.780% | slice 0.295% / 0.307%, top 0.647% / 0.669% |
+| Port buffers | 1.1: the kit's buffer family, sized for the load | `HB1xp67` delay cells | `BUFx2` on every port, since each drives at most four pins (the rule takes `BUFx3` to `BUFx6f` for more): slice 512, top 1,043 |
+| ECO changes | at most 3% of instances per level, moves of at most 5 um | slice 37 (0.08%), top 1 (one delay cell); 0 um | slice 183 (0.40%) threshold swaps, top none; 0 um |
+| SLVT share | at most 25% per level | slice 3.8%, top 2.6% (ECO) | slice 4.75% / 4.96%, top 3.81% / 3.81% |
+| Static IR drop | slice 0.8%, top 1.7% | slice 0.381% / 0.396%, top 0.757% / 0.780% | slice 0.295% / 0.307%, top 0.638% / 0.659% |
 | Throughput, scaled to 16 lanes | at most 1,050 cycles per 256-row sweep | 1,024 (2,048 at 8 lanes) | same |
 | Slice cells | planned 28,000, ceiling 56,000 | 38,449 synthesized, 46,206 placed | 38,382 synthesized, 45,555 placed |
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; slice 28/30 and 18/20, top 27/30 and 20/20 | 100% and 100%; slice 28/30 and 18/20, top 26/30 and 20/20 |
@@ -76,8 +80,10 @@ Outlines, frozen with the RTL and unchanged since release 1.0:
 - RTL: frozen at commit `255b6ac` for release 1.0. Release 1.1 changed it twice, each for a reason from the
   1.0 power breakdown: each memory's clock gated by its select (`3876c07`), and the key and value pipelines'
   data registers gated by their stages' valid flags (`2ddbe60`). Both passed the locked bench, coverage,
-  mutants and the four-state reset check.
-- Base layout: commit `bdb5245` builds release 1.1's base (runs slice-22 and top-14), from which the ECO
+  mutants and the four-state reset check. A third change, 424 more of the top's registers gated (`8763b06`),
+  was taken back (`3d4548e`) because the top's tree came out late and skewed with it (run record "Release
+  1.1: the top's buffers and clock again").
+- Base layout: commit `3d4548e` builds release 1.1's base (runs slice-23 and top-15), from which the ECO
   rounds in `eco/` start; `84c8738` did so for release 1.0. Pins, pin order, outline, macros and their
   places, the supply grid and the bump points are those of release 1.0.
 
@@ -85,29 +91,36 @@ Outlines, frozen with the RTL and unchanged since release 1.0:
 
 Closed in release 1.1:
 
-- Power: the slice draws 20.33 mW at 770 MHz against 29.43 mW, and the block 138.05 mW against 204.63 mW (140.43 against 209.56 mW at 800 MHz). The power
-  breakdown of the 1.0 runs, the three largest items that no timing or function needs, and the saving of each
-  lever are in the run records "Release 1.0: power by group of cells" and "Release 1.1: power, buffers and
-  the top's clock tree".
+- Power: the slice draws 20.33 mW at 770 MHz against 29.43 mW, and the block 137.63 mW against 204.63 mW
+  (140.00 against 209.56 mW at 800 MHz). The power breakdown of the 1.0 runs, the three largest items that no
+  timing or function needs, and the saving of each lever are in the run records "Release 1.0: power by group
+  of cells", "Release 1.1: power, buffers and the top's clock tree" and "Release 1.1: the top's buffers and
+  clock again".
 - The top's clock tree: the causes of release 1.0's 194 ps skew (memory clock buffers on weak trunk nets,
   early gated branches) and of the flow's disagreement with sign-off on hold (the router's extraction reads
   14% more capacitance) are in the run record "Top: clock skew and flow timing against sign-off".
-  The top's register skew fell from 194 to 83.4 ps and its mean latency from 595 to 591 ps; its worst hold slack at sign-off is +11.2 ps in both revisions, against +1.9 ps.
+  The top's register skew fell from 194 to 68.3 ps and its mean latency from 595 to 584 ps; its worst hold
+  slack at sign-off is +6.9 ps in both revisions, against +1.9 ps. The skew target of 80 ps is met since
+  early gated branches get a delay cell after global route (pending row closed).
 - Slice hold buffers: 1,523, under the target of 2,000 (pending row closed).
 - Port buffers: `BUFx2`, sized by fanout after placement and held; the ECO rounds may change their
   threshold voltage.
+- The top's hold buffers: 4,403, from 9,251, since its estimates follow the extraction rules from the tree on
+  and its scan chains follow the clock leaves.
 - The project's own checks of both revisions, each with its self-test, in `make signoff`.
 - Hand-off views of both revisions (`make handoff`), with release 1.1's figures in the integration notes.
 
 Open, listed with its figure and cause in `signoff/pending`:
 
-- Top placed cells: 43,575 for 21,659 synthesized (2.01 times, target at most 1.5). Hold buffers (9,251) on
-  ports whose registers are clocked after the budgets' reference and repair buffers (10,933) on the long nets
-  across the die make up most of it.
-- Top register skew: 83.4 ps at sign-off against the target of 80 ps, where the flow's own report reads 70.0
-  ps. The rest lies in the difference between the router's extraction and sign-off's on the routed tree.
-- Power of the top's own standard cells: 10.77 and 11.17 mW against 10.06 and 10.44 mW. Only the sweep
-  controller's registers were gated at the top, and the rebuilt tree draws a little more than 1.0's.
+- Top placed cells: 38,078 for 21,659 synthesized (1.76 times, target at most 1.5). Setup buffers from
+  timing-driven placement (9,464) on the nets across the 537 um die and hold buffers (4,403) make up most of
+  it; the attempts are in the run record "Release 1.1: the top's buffers and clock again".
+- Power of the top's own standard cells: 10.35 and 10.74 mW against 10.06 and 10.44 mW. Gating 424 more
+  registers met the target in a trial (9.85 mW) but made the tree miss its skew and latency targets, so it
+  was taken back.
+- `attnpool_eco`'s frozen check: the top met 800 MHz without any change, and the sign-off command stops on a
+  revision whose layout is its frozen start. This is a `tool:` row; the ECO counts (0 touched, 0 um moved)
+  and the ECO equivalence check stand in.
 
 Known limits of what was run: the sign-off command's DRC checks a drawn sample of each level's windows (20%)
 and does not judge the rules that the kit's stock blocks break too; the memories have typical-only views, so
@@ -119,8 +132,9 @@ points, all multiplier products or their sums, to 20,000 random cycles in releas
 1.0); the top's is a full proof. Our own proof covers those points at the slice's outputs and memory pins, but
 not register by register and not from an independent reading of the RTL (*Verification*, section "RTL
 against netlist"). The flow times its repairs on the router's extraction, which reads more capacitance than
-sign-off's, so margins in the flow (15 ps of hold and 20 ps of setup at the top) stand in for timing on
-sign-off's extraction. The key-side unit bench passes; the value-side unit bench (`tests/unit/slice_value`)
+sign-off's, so margins in the flow (12 ps of hold and 20 ps of setup at the top) stand in for timing on
+sign-off's extraction. At the top the flow's final report reads setup 23.5 ps below sign-off and hold 5.6 ps
+above it in run top-15. The key-side unit bench passes; the value-side unit bench (`tests/unit/slice_value`)
 fails its eight 16-lane cases, as it did at release 1.0, because the design is built at 8 lanes.
 
 ## Layout of the repository
@@ -163,10 +177,10 @@ the release bars; the command takes the two in runs of their own. Only SIGNOFF P
 `make handoff` writes the hand-off views of both revisions into `build/handoff/` (see the integration notes).
 `make power-breakdown` splits each sign-off run's power by group of cells.
 
-Measured times on this machine, from a clean checkout of `bdb5245` at make's defaults (run record "Release
-1.1: sign-off of both revisions from a clean checkout"): `make layout` 4.6 minutes; `make signoff` 88
-minutes in all, set by the slice's sign-off run (24 minutes) followed by the base top's (60 minutes, most of
-it DRC); the project's checks run beside them, the longest being the scan shift simulation (10 minutes).
+Measured times on this machine, from a clean checkout of `3d4548e` at make's defaults (run record "Release
+1.1: sign-off of both revisions from a clean checkout"): `make layout` 5.2 minutes; `make signoff` 96
+minutes in all, set by the slice's sign-off run (26 minutes) followed by the base top's (63 minutes, most of
+it DRC); the project's checks run beside them, the longest being the scan shift simulation (12 minutes).
 `make handoff` takes under 2 minutes. A top's sign-off run needs about 11 GB, so no more than two should run
 at once on a 47 GB machine.
 
