@@ -60,9 +60,13 @@ revision's layout is the base layout byte for byte. Sign-off reads +49.2 ps setu
 on it. Its frozen check compares the revision with its frozen start and stops when the two are the same
 layout; the pending list now carries that item as a ``tool:`` row, with the project's ECO counts and ECO
 equivalence checks standing in, and the ECO top's run was repeated from the same clone with
-``make signoff-top-eco SIGNOFF_FLAGS=--record``: RERUN_RESULT.
+``make signoff-top-eco SIGNOFF_FLAGS=--record``: SIGNOFF OPEN, 29 checks passed and ``frozen`` open on that row
+(63 min). ``make`` counts the step as failed, since only SIGNOFF PASS passes there.
 
-RELEASE_RUNS
+Three configurations were also run with ``--release`` from the same clone (``SIGNOFF_OUT=build/signoff_release``):
+``attnpool_slice`` SIGNOFF PASS with 29 checks (28 min), ``attnpool_slice_eco`` SIGNOFF PASS with 30 (28 min) and
+``attnpool`` SIGNOFF PASS with 30 (63 min). ``attnpool_eco`` was not run with ``--release``: the release bars
+allow nothing open, and its frozen item is open.
 
 Results
 -------
@@ -122,6 +126,7 @@ drawn sample of each level's windows.
    SIGNOFF PASS attnpool_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS attnpool: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF FAIL attnpool_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF OPEN attnpool_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
 
 Flow against sign-off at the top: the flow's final report of ``top-15`` reads setup +42.7 ps at the slow
 corner and hold +12.5 ps at the fast one, sign-off +66.2 and +6.9 ps. The setup gap is the router's

@@ -22,7 +22,10 @@ PASS on `attnpool_slice`, `attnpool` and `attnpool_slice_eco`, and every project
 record "Release 1.1: sign-off of both revisions from a clean checkout"). The top met 800 MHz without any
 change, so its ECO revision is the base layout, and the sign-off command's frozen check stops on a revision
 equal to its frozen start: `attnpool_eco` passes its other 29 checks and stands open on that one item, a
-`tool:` row in `signoff/pending`, with the project's ECO counts and ECO equivalence checks standing in. Open
+`tool:` row in `signoff/pending`, with the project's ECO counts and ECO equivalence checks standing in; run
+again from the same clone it gives SIGNOFF OPEN on that item alone. With `--release` from that clone,
+`attnpool_slice`, `attnpool_slice_eco` and `attnpool` give SIGNOFF PASS (29, 30 and 30 checks); `attnpool_eco`
+was not run so, since the release bars allow nothing open. Open
 targets stand in `signoff/pending` with their figures: the top's placed cells (1.76 times synthesis) and the
 power of its own cells (10.35 mW). The first release run, of commit `bdb5245`, is described in the same run
 record.
@@ -165,7 +168,8 @@ layout, simulation and equivalence tools that `tools/README.rst` lists with thei
 The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and mutant checks on both
 levels, the four-state reset check, the slice flow through global placement with an equivalence proof of its
 netlist, the early constraint checks of both levels, the floorplan check and the self-tests of the floorplan,
-reset and target checks.
+reset and target checks. From a clean clone of `43d49f0` with an empty home and build folder, `.ci/run` passed
+its 12 steps in 17 minutes.
 
 `make layout` builds every layout from the committed files: the slice to GDS and its views, the top to GDS,
 then the ECO rounds on both (`make slice-eco`, `make slice-eco-views`, `make top-eco`). `make signoff` builds
