@@ -190,6 +190,9 @@ but the tree balanced every register to its deepest gated branch: mean latency 6
 1.0, and register skew 98 ps. The record queue's new gate, with 16 registers, came 75 ps late, and moving such
 a gate up the tree (G3) loaded a trunk net and made 100 other registers 40 ps late. The own-power target was
 the one of the three left missed: commit ``3d4548e`` takes the gating back, and the pending list names it.
+(Later finding: G1's final netlist fails sign-off's equivalence check against its synthesized netlist, in 68
+registers of the register slave, so its 9.85 mW is no sign-off figure; see the run record "Release 1.1: the
+top's latency, the slices' clock pins and gated registers".)
 
 In the release run
 ------------------

@@ -61,3 +61,14 @@ slice-23 release 1.1 base; as slice-22 (commit 3d4548e),final GDS,27.7,0,11.4,29
 top-15 release 1.1 base; estimates by rules; chains by leaf; early gated branches trimmed (commit 3d4548e),final GDS,42.7,0,12.5,,0,5725
 slice-eco-3 threshold swaps on 183 cells at 1250 ps; as slice-eco-2,final GDS,19.9,0,11.4,290,0,7785
 top-eco-3 views of slice-eco-3; no edit at 1250 ps,final GDS,41.2,0,6.0,,0,5725
+top-16a netlist of 8763b06 (five more clock gates) with the flow of 3d4548e (trial),final GDS,45.9,0,,,,
+top-16b as top-16a with clock gates copied by the tree builder (trial),final GDS,58.5,0,,,,5805
+top-16c release netlist with clock gates copied by the tree builder (trial),final GDS,64.7,0,,,,5980
+top-16d netlist with the group queue and bag table gated (trial),final GDS,38.9,0,,,,
+top-16e as top-16d with the batch and start gates (trial),final GDS,41.3,0,,,,
+top-16f top-16a's placement with the slices' clock pins fed after the tree (trial),final GDS,36.5,0,,,,5788
+top-16g top-16d's placement with the slices' clock pins fed after the tree (trial),final GDS,39.4,0,,,,5883
+top-16h as top-16g with the aim from the slice view's insertion delay (trial),final GDS,33.2,0,,,,5891
+top-16i top-16e's placement with the slices' clock pins fed after the tree (trial),final GDS,47.0,0,,,,
+top-16j top-15's placement with the slices' clock pins fed after the tree (trial),final GDS,52.9,0,,,,
+top-16k top-16b's placement with the slices' clock pins off the net during the tree (trial),clock tree,,,,,,

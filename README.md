@@ -85,7 +85,8 @@ Outlines, frozen with the RTL and unchanged since release 1.0:
   data registers gated by their stages' valid flags (`2ddbe60`). Both passed the locked bench, coverage,
   mutants and the four-state reset check. A third change, 424 more of the top's registers gated (`8763b06`),
   was taken back (`3d4548e`) because the top's tree came out late and skewed with it (run record "Release
-  1.1: the top's buffers and clock again").
+  1.1: the top's buffers and clock again"); its trial layout was later found not equivalent to its netlist
+  (run record "Release 1.1: the top's latency, the slices' clock pins and gated registers").
 - Base layout: commit `3d4548e` builds release 1.1's base (runs slice-23 and top-15), from which the ECO
   rounds in `eco/` start; `84c8738` did so for release 1.0. Pins, pin order, outline, macros and their
   places, the supply grid and the bump points are those of release 1.0.
@@ -119,11 +120,14 @@ Open, listed with its figure and cause in `signoff/pending`:
   timing-driven placement (9,464) on the nets across the 537 um die and hold buffers (4,403) make up most of
   it; the attempts are in the run record "Release 1.1: the top's buffers and clock again".
 - Power of the top's own standard cells: 10.35 and 10.74 mW against 10.06 and 10.44 mW. Gating 424 more
-  registers met the target in a trial (9.85 mW) but made the tree miss its skew and latency targets, so it
-  was taken back.
+  registers read 9.85 mW in a trial but made the tree miss its skew and latency targets, so it was taken
+  back; that trial's layout also fails sign-off's equivalence check against its netlist. A third attempt fed
+  the slices' clock pins apart from the tree, which took up to 98 ps off the top's latency, but no gated layout
+  met all three targets and passed that check (run record "Release 1.1: the top's latency, the slices' clock
+  pins and gated registers").
 - `attnpool_eco`'s frozen check: the top met 800 MHz without any change, and the sign-off command stops on a
-  revision whose layout is its frozen start. This is a `tool:` row; the ECO counts (0 touched, 0 um moved)
-  and the ECO equivalence check stand in.
+  revision whose layout is its frozen start, also in version 1.6d of the command. This is a `tool:` row; the
+  ECO counts (0 touched, 0 um moved) and the ECO equivalence check stand in.
 
 Known limits of what was run: the sign-off command's DRC checks a drawn sample of each level's windows (20%)
 and does not judge the rules that the kit's stock blocks break too; the memories have typical-only views, so
