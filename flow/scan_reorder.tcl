@@ -133,6 +133,26 @@ foreach {clock first last} $::env(SCAN_DOMAINS) {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+    # The pin that moves to the new last flop is the scan output port's own buffer input where that buffer
+    # drives the port alone, else the port itself. A repair buffer between the old last flop and the port may
+    # also feed that flop's functional loads, and moving it would hand them another flop's output.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
+    set end_pin $port
+    set port_driver {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set port_driver [$iterm getInst]
+      }
+    }
+    if {$port_driver != {} && [is_buffer $port_driver] && [llength [$port_net getITerms]] == 1 \
+        && [llength [$port_net getBTerms]] == 1} {
+      foreach iterm [$port_driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set end_pin $iterm
+        }
+      }
+    }
     # the scan output's port buffer is held against resizing, not against the new stitch
     set held 0
     if {[string match *ITerm* [$end_pin getTypeName]]} {
