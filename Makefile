@@ -202,7 +202,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top_plac
 	rm -f $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
 	$(TOP_ORFS) place
 
-TOP_CTS_SCRIPTS := $(addprefix flow/,attnpool/stage_cts.mk attnpool/before_tree.tcl clock_tree.tcl memory_clocks.tcl \
+TOP_CTS_SCRIPTS := $(addprefix flow/,attnpool/stage_cts.mk attnpool/before_tree.tcl clock_tree.tcl slice_clocks.tcl memory_clocks.tcl \
 	attnpool/after_tree.tcl scan_reorder.tcl repair_after_tree.tcl attnpool/after_global_route.tcl clock_trim.tcl \
 	repair_after_hold.tcl) $(TOP_TOOL_CTS_FILES)
 

@@ -13,7 +13,7 @@ SLICE_COPIES = 4
 
 # Cells that the layout adds are named by kind. Synthesized cells keep their netlist names.
 ADDED_KINDS = [
-    ("Clock tree buffers", re.compile(r"^(clkbuf_|clkload\d|clock_trim_|memory_clock_|memory_feed_)")),
+    ("Clock tree buffers", re.compile(r"^(clkbuf_|clkload\d|clock_trim_|slice_feed_|memory_clock_|memory_feed_)")),
     ("Hold buffers", re.compile(r"^hold\d+$")),
     ("Repair buffers", re.compile(r"^(rebuffer|load_slew|max_length|wire)\d+$")),
     ("Logic rebuilt by repair", re.compile(r"^remap\d+$")),

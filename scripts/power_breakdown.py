@@ -16,12 +16,12 @@ KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 # Each rule is (what it reads, pattern, group, label). Cell rules come first, so that a flop or a clock gate
 # that repair renamed still counts as one. The name patterns are the flow's own (buffer_census.tcl, the clock
-# tree, memory_clocks.tcl, the ECO rounds) and the synthesized names.
+# tree, clock_trim.tcl, slice_clocks.tcl, memory_clocks.tcl, the ECO rounds) and the synthesized names.
 RULES = [
     ("cell", r"(ICG)", "clock gates", None),
     ("cell", r"(DFF|SDF|DHL|DLL|ASYNC_DFF)", "registers", None),
     ("cell", r"(FILLER|DECAP|TAPCELL)", "fill and tap", None),
-    ("name", r"(clkbuf|clkload|clock_trim)_", "clock tree", None),
+    ("name", r"(clkbuf|clkload|clock_trim|slice_feed)_", "clock tree", None),
     ("name", r"(memory_clock|memory_feed)_", "memory clock buffers", None),
     ("name", r"(hold|eco_hold)\d", "hold buffers", None),
     ("name", r"(input|output)\d", "port buffers", None),

@@ -11,6 +11,11 @@ export HOLD_SLACK_MARGIN = 12
 # a third of the period; flat timing read that path 14 ps below the flow, so repair keeps 20 ps in hand.
 export SETUP_SLACK_MARGIN = 20
 export MEMORY_CLOCK_LEAD = 50
+# The slices' clock pins hang on the register tree after it is built, aimed at the register mean less the
+# slice's insertion delay from its slow view; taps up to 180 ps before the aim, the 12 nearest tried
+export SLICE_CLOCK_VIEW = $(SLICE_VIEWS)/attnpool_slice_slow.lib
+export SLICE_CLOCK_WINDOW = 180
+export SLICE_CLOCK_TAPS = 12
 export MEMORY_CLOCK_FEED = 1
 # After global route, gated branches more than 8 ps early at the slow corner get a delay cell in front of their
 # gate (clock_trim.tcl), then slew and capacitance are repaired once more
