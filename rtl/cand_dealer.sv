@@ -65,6 +65,7 @@ module cand_dealer import attnpool_pkg::*; (
   // group queue
   logic                     push;
   logic [2:0]               group_store [GROUP_DEPTH];
+  logic                     group_clock;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH:0]   stored;
@@ -187,10 +188,16 @@ module cand_dealer import attnpool_pkg::*; (
   // group queue, with the head held in registers
   assign head_load = stored != '0 && (!group_valid || group_take);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      group_store[write_pointer] <= {slice, beat_last};
-    end
+  // The group queue's entries load only on a push, so they sit behind a gate that the push opens.
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
+    group_store[write_pointer] <= {slice, beat_last};
   end
 
   always_ff @(posedge clk) begin

@@ -52,6 +52,7 @@ module hist_loader import attnpool_pkg::*; (
   logic         tready_next;
 
   logic         input_clock;
+  logic         bag_clock;
   logic         in_valid;
   logic [255:0] in_data;
   logic [1:0]   in_user;
@@ -199,8 +200,15 @@ module hist_loader import attnpool_pkg::*; (
     end
   end
 
-  // bag table per buffer
-  always_ff @(posedge clk) begin
+  // bag table per buffer, behind a gate that a reset, a release or a stored row opens
+  clock_gate u_bag_gate (
+    .clk         (clk),
+    .enable      (!rst_n || released != 2'b00 || (row_done && !row_drop)),
+    .test_enable (scan_en),
+    .gated_clk   (bag_clock)
+  );
+
+  always_ff @(posedge bag_clock) begin
     for (int b = 0; b < 2; b++) begin
       for (int g = 0; g < 4; g++) begin
         if (!rst_n || released[b]) begin

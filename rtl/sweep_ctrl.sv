@@ -186,6 +186,8 @@ module sweep_ctrl import attnpool_pkg::*; (
   logic           cfg_clock;
   logic           command_clock;
   logic           delay_clock;
+  logic           batch_clock;
+  logic           start_clock;
 
   // pooled bags of the next sweep
   always_comb begin
@@ -270,11 +272,17 @@ module sweep_ctrl import attnpool_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_now && prep_first) begin
-      batch_scale <= prep_scale;
-      batch_pooled <= prep_pooled;
-    end
+  // The batch's scale and pools load only at the first start of a batch.
+  clock_gate u_batch_gate (
+    .clk         (clk),
+    .enable      (start_now && prep_first),
+    .test_enable (scan_en),
+    .gated_clk   (batch_clock)
+  );
+
+  always_ff @(posedge batch_clock) begin
+    batch_scale <= prep_scale;
+    batch_pooled <= prep_pooled;
   end
 
   assign holdoff_done_next = !start_now && start_holdoff <= 2'd1;
@@ -507,11 +515,17 @@ module sweep_ctrl import attnpool_pkg::*; (
     c0_last <= last_row;
   end
 
-  always_ff @(posedge clk) begin
-    if (start_now) begin
-      c0_scale <= prep_scale;
-      c0_pooled <= prep_pooled;
-    end
+  // The command's scale and pools load only at a start.
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_now),
+    .test_enable (scan_en),
+    .gated_clk   (start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    c0_scale <= prep_scale;
+    c0_pooled <= prep_pooled;
   end
 
   // key tags, aligned with the memory pipeline
