@@ -1,6 +1,7 @@
 # Each memory's clock gate hangs on the register tree at its nearest leaf, so that the memory is clocked
 # with the flops that take its outputs. Only nets reached from the clock port through buffers and an even
-# number of inverters, and driving flops, are leaves; nets behind clock gates are not.
+# number of inverters, and driving flops, are leaves; nets behind clock gates are not, and a hardened block's
+# clock pin counts as no flop (at the top the slices' feed nets would otherwise be leaves).
 set block [ord::get_db_block]
 set root_net [lindex [lindex $::memory_clock_pins 0] 1]
 
@@ -24,7 +25,7 @@ while {[llength $pending] > 0} {
       set driver $inst
       continue
     }
-    if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $master]} {
       incr flops
     }
     if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
@@ -132,7 +133,7 @@ foreach entry $::memory_clock_pins {
   set total 0.0
   set count 0
   foreach pin [$leaf_net getITerms] {
-    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isSequential]} {
+    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isSequential] && ![[[$pin getInst] getMaster] isBlock]} {
       set total [expr {$total + [fast_arrival [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]]}]
       incr count
     }
