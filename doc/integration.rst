@@ -14,11 +14,12 @@ Release 1.1
 Release 1.1 changes nothing that the tile sees at the block's edge. The outline, pins, pin order, bumps and
 supply grid are those of release 1.0, and the abstract LEF of each level, in both revisions, is byte for byte
 the same. The timing views, netlist, parasitics and GDS change, because the memories' clocks are now gated by
-their selects, the key and value pipelines' registers by their stages' valid flags, and the clock tree was
-built again. Memory clock gates hold a memory's read data between accesses, which no port shows. The figures
-below are from the sign-off runs of the clean-checkout run of commit ``3d4548e`` (runs slice-23, top-15,
-slice-eco-3 and top-eco-3). In that run the top met 1250 ps without any change, so the top's layout is the
-same in both revisions; the slice's ECO revision carries 183 threshold swaps.
+their selects, the key and value pipelines' registers by their stages' valid flags, four groups of the top's
+registers by their load enables, and the clock tree was built again, with the slices' clock pins fed from the
+top's register tree after it. Memory clock gates hold a memory's read data between accesses, which no port
+shows. The figures below are from the sign-off runs of the clean-checkout run of commit ``68089eb`` (runs
+slice-24, top-16, slice-eco-4 and top-eco-4). In that run the top met 1250 ps without any change, so the top's
+layout is the same in both revisions; the slice's ECO revision carries 183 threshold swaps.
 
 .. list-table::
    :header-rows: 1
@@ -28,25 +29,25 @@ same in both revisions; the slice's ECO revision carries 183 threshold swaps.
      - Release 1.1
    * - Mean clock arrival at the top's registers, ``clk``, slow / typical / fast
      - 595 / 425 / 328 ps
-     - 584 / 421 / 326 ps
+     - 577 / 422 / 332 ps
    * - Register skew at the top, slow corner
      - 194 ps
-     - 68.3 ps
+     - 57.1 ps
    * - Port registers from the mean, slow corner
      - 41.5 ps
-     - 35.9 ps
+     - 27.3 ps
    * - Mean clock arrival at the slice's registers from its ``clk`` pin, slow / fast
      - 428 / 204 ps
      - 322 / 170 ps
    * - Power of the block on the workload, 770 MHz / 800 MHz
      - 204.6 / 209.6 mW
-     - 137.6 / 140.0 mW
+     - 137.2 / 139.5 mW
    * - Power of one slice, 770 MHz / 800 MHz
      - 29.4 / 30.2 mW
      - 20.3 / 20.8 mW
    * - Static IR drop, top share (limit 1.7%), 770 MHz / 800 MHz
      - 0.757% / 0.780%
-     - 0.638% / 0.659%
+     - 0.561% / 0.577%
    * - Static IR drop, slice share (limit 0.8%), 770 MHz / 800 MHz
      - 0.381% / 0.396%
      - 0.295% / 0.307%
@@ -542,13 +543,13 @@ or less (*Girvan-AttnPool specification*, section "ECO provisions"). The slice E
 four placements.
 
 In release 1.1 the base slice meets 1298.7 ps with 38.8 ps to spare and misses 1250 ps in the flow by 17.6
-ps, on the bag normalizer's third stage. Its round (run slice-eco-3, as slice-eco-2 of the first release
+ps, on the bag normalizer's third stage. Its round (run slice-eco-4, as slice-eco-2 of the first release
 run) swapped the threshold voltage of 183 slice cells within their footprints. The top's round (run
-top-eco-3) found no setup miss at 1250 ps, with 41.2 ps by its own timing against its margin of 30 ps, and
-changed nothing, so the top's ECO layout is its base layout; sign-off reads +49.2 ps of setup on it at
+top-eco-4) found no setup miss at 1250 ps, with 30.3 ps by its own timing against its margin of 30 ps, and
+changed nothing, so the top's ECO layout is its base layout; sign-off reads +26.8 ps of setup on it at
 1250 ps. In the first release run (run top-eco-2) the round had swapped 5 cells on the paths from
 ``res_tready`` into the result output's clock gate. Flat timing of the ECO revision passes at 1250 ps (setup
-+18.6 ps, hold +9.2 ps). Release 1.0's rounds (runs
++16.7 ps, hold +11.4 ps). Release 1.0's rounds (runs
 slice-eco-1 and top-eco-1) had swapped 37 slice cells and put one delay cell at the top (run record "Timing
 ECO, round 1: threshold swaps at 800 MHz").
 
@@ -560,7 +561,7 @@ The counts below are read off the final DEFs of release 1.1 by ``make eco-counts
    * - Level
      - Instances touched (limit 3%)
      - Largest displacement (limit 5 um)
-     - SLVT share, base (runs slice-23, top-15)
+     - SLVT share, base (runs slice-24, top-16)
      - SLVT share, ECO (limit 25%)
    * - ``attnpool_slice``
      - 183 of 45,559 (0.40%)
@@ -568,10 +569,10 @@ The counts below are read off the final DEFs of release 1.1 by ``make eco-counts
      - 4.75%
      - 4.96%
    * - ``attnpool``
-     - 0 of 38,098
+     - 0 of 40,126
      - 0 um
-     - 3.81%
-     - 3.81%
+     - 1.52%
+     - 1.52%
 
 Crosstalk noise
 ---------------

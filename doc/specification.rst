@@ -469,7 +469,10 @@ Registers that load seldom are gated. Each pipeline stage of the key and value p
 valid, so they load only with valid data. The valid bits, counters and registers with a reset stay on the free
 clock, and nothing reads a gated register while its stage is not valid. At the top the same holds for the sweep
 controller's next-sweep and command registers. In the workload the key and value streams are valid in 44% of
-cycles.
+cycles. Four more groups of the top load only on an event and sit behind a gate that the event opens: the
+dealer's group queue (on a push), the loader's bag table (on a reset, a release or a stored row), and the sweep
+controller's batch scale and pools (on a batch's first start) and command scale and pools (on a start). The
+gatherer's record queue stays on the free clock.
 
 Each memory wrapper gates its macro's clock with the memory's select, so the macro is clocked only in cycles
 that access it. The memories' views charge their clock pin on every edge, selected or not, and the workload

@@ -403,11 +403,12 @@ its own, and that reading still leaves the 511 bits to random cycles. A full pro
 independent reading of the RTL was therefore not had.
 
 Release 1.1 gated the pipeline registers and the memory clocks. In its clean-checkout runs (commits
-``bdb5245`` and ``3d4548e``, runs ``slice-22`` and ``slice-23``, whose slice netlists are the same) the slice's
+``bdb5245``, ``3d4548e`` and ``68089eb``, runs ``slice-22`` to ``slice-24``, whose slice netlists are the same) the slice's
 rtl check leaves 543 of 33,973 compare points to random cycles:
 278 in the normalizer's third and fourth stages, 179 in the value lanes' ``p1_product`` and
 ``p2_accumulator``, 82 in the softmax's ``product`` and ``multiply_vector`` and 4 in the dot product's
-``product_negatives``, again all products or sums of them. The top's check is a full proof. Our own proof
+``product_negatives``, again all products or sums of them. The top's check is a full proof in each run, also
+with the top's four added clock gates of ``fdf38b2`` (run ``top-16``). Our own proof
 of that run's final slice netlist against the RTL (``tools/netlist-equivalence.sh``) gave equivalent in 12 s.
 
 Limits of the bench

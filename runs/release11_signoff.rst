@@ -1,17 +1,130 @@
 Release 1.1: sign-off of both revisions from a clean checkout
 =============================================================
 
-The release run started from a fresh clone of commit ``3d4548e`` with an empty build folder, with
+The third release run
+---------------------
+
+The release's figures come from a fresh clone of commit ``68089eb`` with an empty build folder, run with
+``make signoff SIGNOFF_FLAGS=--record`` at make's defaults: four steps at a time and four jobs for each sign-off
+run. It built the base and the ECO revision of both levels from the committed files (runs ``slice-24``,
+``top-16``, ``slice-eco-4`` and ``top-eco-4``), then ran the four sign-off configurations and the project's
+checks side by side. Since the second run the top's RTL gates four more register groups (``fdf38b2``), the
+top's flow feeds the slices' clock pins apart from the tree (``ffb8017``), and the scan reorder and the memory
+clock step were mended (``5fc9c01``, ``68089eb``); run record "Release 1.1: the top's latency, the slices' clock
+pins and gated registers". The slice's layouts came out byte for byte those of ``slice-23`` and
+``slice-eco-3``, and the top's those of trial ``top-16q``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make layout``: synthesis, both base levels to GDS, slice views, both ECO rounds to GDS
+     - built; the top's ECO round read +30.3 ps at 1250 ps, above its margin of 30 ps, and changed nothing
+     - 5.3 min
+   * - Flat timing, base (1298.7 ps) and ECO (1250 ps), both modes at both corners
+     - pass: func setup +27.7 and +16.7 ps, hold +11.4 ps in both
+     - 23 s and 24 s
+   * - Scan shift through every chain, base and ECO netlists
+     - 20 of 20 slice chains and 94 of 94 top chains, in each revision
+     - 731 s and 641 s
+   * - Four-state reset check: RTL, base netlists, ECO netlists
+     - pass
+     - 3 s, 179 s, 176 s
+   * - ECO counts, equivalence of each ECO netlist with its frozen netlist
+     - pass: slice 183 cells touched (0.40%), top none, 0 um moved
+     - 7 s, 3 s, 3 s
+   * - Target checks, clock reports
+     - pass
+     - 17 s, 7 s and 9 s
+   * - Self-tests of flat timing, scan shift, both reset checks, targets, ECO counts, ECO equivalence and the
+       power breakdown
+     - each failed its bad input, as it must
+     - 3.7 min in all
+   * - Sign-off, ``attnpool_slice``
+     - SIGNOFF PASS, 28 checks
+     - 28 min
+   * - Sign-off, ``attnpool_slice_eco``
+     - SIGNOFF PASS, 29 checks
+     - 27 min
+   * - Sign-off, ``attnpool``
+     - SIGNOFF PASS, 29 checks
+     - 66 min
+   * - Sign-off, ``attnpool_eco``
+     - SIGNOFF OPEN: 29 checks passed, ``frozen`` open on its ``tool:`` row ("frozen.start is the final layout
+       itself")
+     - 66 min
+
+``make signoff`` took 99 minutes (5,927 s) and counted 24 of its 25 steps passed; it counts the ECO top's step
+as failed, since only SIGNOFF PASS passes there. As in the second run the top met 1250 ps without an edit, so
+the ECO revision's layout is the base layout byte for byte; sign-off reads +26.8 ps setup and +13.6 ps hold at
+1250 ps on it.
+
+From the same clone with ``--release`` (``SIGNOFF_OUT=build/signoff_release``): ``attnpool_slice`` SIGNOFF PASS
+with 29 checks and ``attnpool_slice_eco`` SIGNOFF PASS with 30 (39 and 42 min, run beside the record run's top
+sign-offs at three jobs each). ``attnpool_eco`` was not run with ``--release``: the release bars
+allow nothing open, and its frozen item is open. ``make handoff`` from the same clone built every view of both
+revisions in 108 s; the abstract LEFs of both levels in both revisions are byte for byte those of the second run.
+
+.. list-table:: Results of the third run (sign-off figures)
+   :header-rows: 1
+
+   * - Figure
+     - ``attnpool_slice``
+     - ``attnpool``
+     - ``attnpool_slice_eco``
+     - ``attnpool_eco``
+   * - Verdict
+     - PASS
+     - PASS
+     - PASS
+     - OPEN (frozen, ``tool:`` row)
+   * - Power on the workload
+     - 20.33 mW
+     - 137.19 mW
+     - 20.79 mW
+     - 139.54 mW
+   * - Own standard cells
+     - 10.86 mW
+     - 9.90 mW
+     - 11.28 mW
+     - 10.28 mW
+   * - Setup, hold
+     - +38.8, +11.2 ps
+     - +43.9, +13.6 ps
+     - +26.2, +11.2 ps
+     - +26.8, +13.6 ps
+   * - Register skew, mean latency (slow corner)
+     - 24.5, 322 ps
+     - 57.1, 577 ps
+     - 24.5, 322 ps
+     - 57.1, 577 ps
+   * - Placed cells (synthesized)
+     - 45,555 (38,382)
+     - 40,106 (21,540)
+     - 45,555
+     - 40,106
+   * - Static IR drop
+     - 0.295%
+     - 0.561%
+     - 0.307%
+     - 0.577%
+
+The second release run
+----------------------
+
+The second release run started from a fresh clone of commit ``3d4548e`` with an empty build folder, with
 ``make signoff SIGNOFF_FLAGS=--record`` at make's defaults: four steps at a time and four jobs for each
 sign-off run. It built the base and the ECO revision of both levels from the committed files (runs
 ``slice-23``, ``top-15``, ``slice-eco-3`` and ``top-eco-3``), then ran the four sign-off configurations and
 the project's checks side by side. The slice's scripts and RTL are those of the first release run, and the
 slice's layouts came out the same as ``slice-22`` and ``slice-eco-2``. The top's flow is that of the run
 record "Release 1.1: the top's buffers and clock again". The first release run, of commit ``bdb5245``, is
-described after the results.
+described after its results.
 
-What ran
---------
+What ran in the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +181,8 @@ Three configurations were also run with ``--release`` from the same clone (``SIG
 ``attnpool`` SIGNOFF PASS with 30 (63 min). ``attnpool_eco`` was not run with ``--release``: the release bars
 allow nothing open, and its frozen item is open.
 
-Results
--------
+Results of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

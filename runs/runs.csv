@@ -72,3 +72,14 @@ top-16h as top-16g with the aim from the slice view's insertion delay (trial),fi
 top-16i top-16e's placement with the slices' clock pins fed after the tree (trial),final GDS,47.0,0,,,,
 top-16j top-15's placement with the slices' clock pins fed after the tree (trial),final GDS,52.9,0,,,,
 top-16k top-16b's placement with the slices' clock pins off the net during the tree (trial),clock tree,,,,,,
+top-16l top-16e's placement with the slices' clock pins fed after the tree; scan reorder of 5fc9c01 (trial),final GDS,53.3,0,,,,6000
+top-16m top-16d's placement with the slices' clock pins fed after the tree; scan reorder of 5fc9c01 (trial),final GDS,34.4,0,,,,5925
+top-16n top-16a's placement with the slices' clock pins fed after the tree; scan reorder of 5fc9c01 (trial),final GDS,52.8,0,,,,
+top-16o top-16a's placement with the flow of 3d4548e and the scan reorder of 5fc9c01 (trial),final GDS,45.4,0,,,,
+top-16p top-15's placement with the flow of 3d4548e and the scan reorder of 5fc9c01 (trial),final GDS,48.5,0,,,,
+top-16q as top-16l with block pins no flops in the memory clock step (trial),final GDS,46.0,0,,,,5906
+top-16r as top-16q with taps up to 260 ps before the aim and up to four feed buffers (trial),final GDS,44.8,0,,,,
+slice-24 release 1.1 base; as slice-23 (commit 68089eb),final GDS,27.7,0,11.4,290,0,7785
+top-16 release 1.1 base; four more clock gates; slices' clock pins fed after the tree; scan reorder and memory clocks mended (commit 68089eb),final GDS,46.0,0,13.6,,0,5906
+slice-eco-4 threshold swaps on 183 cells at 1250 ps; as slice-eco-3,final GDS,19.9,0,11.4,290,0,7785
+top-eco-4 views of slice-eco-4; no edit at 1250 ps,final GDS,30.3,0,13.6,,0,5906

@@ -3,38 +3,38 @@ attnpool,bench_sweep_cycles,2048
 attnpool,bench_value_lanes,8
 attnpool,bench_workload_end_ns,23644
 attnpool,bench_workload_start_ns,75
-attnpool,cell_area_um2,5724.5
+attnpool,cell_area_um2,5906.3
 attnpool,core_area_um2,181385
 attnpool,die_area_um2,183278
 attnpool,excepted_endpoints,294
 attnpool,exceptions,15
-attnpool,hold_slack_ns,0.006855
+attnpool,hold_slack_ns,0.01357
 attnpool,max_delays_ns,1.2987
 attnpool,period_ns,1.2987
-attnpool,power_mw,137.634
-attnpool,setup_slack_ns,0.066199
+attnpool,power_mw,137.194
+attnpool,setup_slack_ns,0.043882
 attnpool,sweep_cycles_at_16_lanes,1024
-attnpool,synth_cells,21659
-attnpool,timed_endpoints,49826
-attnpool,wire_length_um,1.11197e+06
+attnpool,synth_cells,21540
+attnpool,timed_endpoints,49834
+attnpool,wire_length_um,1.11065e+06
 attnpool_eco,bench_sweep_cycles,2048
 attnpool_eco,bench_value_lanes,8
 attnpool_eco,bench_workload_end_ns,23644
 attnpool_eco,bench_workload_start_ns,75
-attnpool_eco,cell_area_um2,5724.5
+attnpool_eco,cell_area_um2,5906.3
 attnpool_eco,core_area_um2,181385
 attnpool_eco,die_area_um2,183278
 attnpool_eco,excepted_endpoints,294
 attnpool_eco,exceptions,15
-attnpool_eco,hold_slack_ns,0.006855
+attnpool_eco,hold_slack_ns,0.01357
 attnpool_eco,max_delays_ns,1.25
 attnpool_eco,period_ns,1.25
-attnpool_eco,power_mw,139.997
-attnpool_eco,setup_slack_ns,0.049154
+attnpool_eco,power_mw,139.54
+attnpool_eco,setup_slack_ns,0.026837
 attnpool_eco,sweep_cycles_at_16_lanes,1024
-attnpool_eco,synth_cells,21659
-attnpool_eco,timed_endpoints,49826
-attnpool_eco,wire_length_um,1.11197e+06
+attnpool_eco,synth_cells,21540
+attnpool_eco,timed_endpoints,49834
+attnpool_eco,wire_length_um,1.11065e+06
 attnpool_slice,bench_sweep_cycles,2048
 attnpool_slice,bench_value_lanes,8
 attnpool_slice,bench_workload_end_ns,23644

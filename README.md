@@ -7,28 +7,28 @@ bags and returns one BF16 vector of 64 dimensions per bag. It is implemented in 
 four times, each slice with four memories of its own. The base revision runs at 770 MHz, and a timing ECO on
 the routed base raises it to 800 MHz.
 
-![Routed top level, run top-15 of release 1.1: four slices in the north row and the sixteen history memories in the south row, with the routing up to M4. The buses on M5 to M7, which cover the memory row, are not drawn.](doc/images/attnpool_routed.png)
+![Routed top level, run top-16 of release 1.1: four slices in the north row and the sixteen history memories in the south row, with the routing up to M4. The buses on M5 to M7, which cover the memory row, are not drawn.](doc/images/attnpool_routed.png)
 
 ## Releases
 
 **Release 1.1** (this version) lowers the power of both revisions and mends the top's clock tree. Each
-memory's clock is gated by its select, and the pipeline registers of the key and value paths are gated by
-their stages' valid flags. The memories' clocks are fed from beside their taps, the top's tree is built
-with a skew bound and its early gated branches are trimmed after global route, the top's estimates follow the
-extraction rules from the tree on, its scan chains follow the clock leaves, port buffers are of the kit's
-buffer family, and the slice's inputs count hold from 24 ps. A clean checkout of commit `3d4548e` rebuilt all
-four layouts with `make signoff SIGNOFF_FLAGS=--record` in 96 minutes, and 24 of its 25 steps passed: SIGNOFF
-PASS on `attnpool_slice`, `attnpool` and `attnpool_slice_eco`, and every project check of both revisions (run
-record "Release 1.1: sign-off of both revisions from a clean checkout"). The top met 800 MHz without any
-change, so its ECO revision is the base layout, and the sign-off command's frozen check stops on a revision
-equal to its frozen start: `attnpool_eco` passes its other 29 checks and stands open on that one item, a
-`tool:` row in `signoff/pending`, with the project's ECO counts and ECO equivalence checks standing in; run
-again from the same clone it gives SIGNOFF OPEN on that item alone. With `--release` from that clone,
-`attnpool_slice`, `attnpool_slice_eco` and `attnpool` give SIGNOFF PASS (29, 30 and 30 checks); `attnpool_eco`
-was not run so, since the release bars allow nothing open. Open
-targets stand in `signoff/pending` with their figures: the top's placed cells (1.76 times synthesis) and the
-power of its own cells (10.35 mW). The first release run, of commit `bdb5245`, is described in the same run
-record.
+memory's clock is gated by its select, the pipeline registers of the key and value paths are gated by their
+stages' valid flags, and four groups of the top's registers that load seldom are gated by their load enables.
+The memories' clocks are fed from beside their taps, the slices' clock pins are fed from the top's register
+tree after it is built, the top's tree is built with a skew bound and its early gated branches are trimmed
+after global route, the top's estimates follow the extraction rules from the tree on, its scan chains follow
+the clock leaves, port buffers are of the kit's buffer family, and the slice's inputs count hold from 24 ps.
+A clean checkout of commit `68089eb` rebuilt all four layouts with `make signoff SIGNOFF_FLAGS=--record` in 99
+minutes, and 24 of its 25 steps passed: SIGNOFF PASS on `attnpool_slice`, `attnpool` and
+`attnpool_slice_eco`, and every project check of both revisions (run record "Release 1.1: sign-off of both
+revisions from a clean checkout"). The top met 800 MHz without any change, so its ECO revision is the base
+layout, and the sign-off command's frozen check stops on a revision equal to its frozen start: `attnpool_eco`
+passes its other 29 checks and gives SIGNOFF OPEN on that one item, a `tool:` row in `signoff/pending`, with the
+project's ECO counts and ECO equivalence checks standing in. With `--release` from that clone,
+`attnpool_slice` and `attnpool_slice_eco` give SIGNOFF PASS (29 and 30 checks); `attnpool_eco` was not run
+so, since the release bars allow nothing open. One target stays open in `signoff/pending` with its figure: the
+top's placed cells (1.86 times synthesis). The second release run (commit `3d4548e`) and the first (`bdb5245`)
+are described in the same run record.
 
 **Release 1.0** is commit `06c03ee`, with its figures from the clean-checkout runs of `33b1d45` (base) and
 `d1f7f9b` (ECO). `make signoff` at that commit rebuilds it.
@@ -37,27 +37,27 @@ record.
 
 The table gives the specification's and the release's targets against the sign-off figures of each
 release's clean-checkout run. Release 1.0's figures are from runs slice-21 and top-13 (commit `33b1d45`) and
-slice-eco-1 and top-eco-1 (`d1f7f9b`); release 1.1's from runs slice-23, top-15, slice-eco-3 and top-eco-3
-(commit `3d4548e`, run record "Release 1.1: sign-off of both revisions from a clean checkout"). Power is that
+slice-eco-1 and top-eco-1 (`d1f7f9b`); release 1.1's from runs slice-24, top-16, slice-eco-4 and top-eco-4
+(commit `68089eb`, run record "Release 1.1: sign-off of both revisions from a clean checkout"). Power is that
 of the locked workload. `runs/signoff.csv` holds the sign-off command's figures of the 1.1 runs.
 
 | Figure | Target | Release 1.0, base / ECO | Release 1.1, base / ECO |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | PASS on all four configurations | PASS on three; `attnpool_eco` open on its frozen check alone (`tool:` row) |
 | Power, slice | 1.1: at most 25.0 / 25.7 mW | 29.43 / 30.24 mW | 20.33 / 20.79 mW |
-| Power, block (four slices and the top) | 1.1: at most 173.9 / 178.1 mW | 204.63 / 209.56 mW | 137.63 / 140.00 mW |
+| Power, block (four slices and the top) | 1.1: at most 173.9 / 178.1 mW | 204.63 / 209.56 mW | 137.19 / 139.54 mW |
 | Power of the slice's own standard cells | 1.1: at most 11.28 / 11.71 mW | 12.53 / 13.01 mW | 10.86 / 11.28 mW |
-| Power of the top's own standard cells | 1.1: at most 10.06 / 10.44 mW | 11.18 / 11.60 mW | 10.35 / 10.74 mW, open |
+| Power of the top's own standard cells | 1.1: at most 10.06 / 10.44 mW | 11.18 / 11.60 mW | 9.90 / 10.28 mW |
 | Core clock, slice | 1298.7 ps, 1250 ps; slow and fast corners, both modes | setup +57.9 / +27.0 ps, hold +10.5 / +10.5 ps | setup +38.8 / +26.2 ps, hold +11.2 / +11.2 ps |
-| Core clock, top (slices by their views) | same; 1.1: hold at least +5 ps | setup +57.7 / +40.6 ps, hold +1.9 / +1.9 ps | setup +66.2 / +49.2 ps, hold +6.9 / +6.9 ps; port skew 35.9 ps |
-| Register skew and latency, slow corner | 1.1: top skew at most 80 ps and latency at most 1.0's; slice skew at most 60 ps | top 194 ps, 595 ps; slice 60 ps, 428 ps | top 68.3 ps, 584 ps; slice 24.5 ps, 322 ps |
-| Flat timing across both levels | no negative slack, every mode and corner | func: setup +47.6 / +20.1 ps, hold +6.1 / +8.0 ps | func: setup +27.7 / +18.6 ps, hold +9.2 / +9.2 ps; shift: hold +9.2 ps |
-| Top placed cells | 1.1: at most 1.5 times synthesis | 41,792 for 21,635 (1.93) | 38,078 for 21,659 (1.76), open |
+| Core clock, top (slices by their views) | same; 1.1: hold at least +5 ps | setup +57.7 / +40.6 ps, hold +1.9 / +1.9 ps | setup +43.9 / +26.8 ps, hold +13.6 / +13.6 ps; port skew 27.3 ps |
+| Register skew and latency, slow corner | 1.1: top skew at most 80 ps and latency at most 1.0's; slice skew at most 60 ps | top 194 ps, 595 ps; slice 60 ps, 428 ps | top 57.1 ps, 577 ps; slice 24.5 ps, 322 ps |
+| Flat timing across both levels | no negative slack, every mode and corner | func: setup +47.6 / +20.1 ps, hold +6.1 / +8.0 ps | func: setup +27.7 / +16.7 ps, hold +11.4 / +11.4 ps; shift: hold +11.4 ps |
+| Top placed cells | 1.1: at most 1.5 times synthesis | 41,792 for 21,635 (1.93) | 40,106 for 21,540 (1.86), open |
 | Slice hold buffers | under 2,000 | 2,235, open | 1,523 |
-| Port buffers | 1.1: the kit's buffer family, sized for the load | `HB1xp67` delay cells | `BUFx2` on every port, since each drives at most four pins (the rule takes `BUFx3` to `BUFx6f` for more): slice 512, top 1,043 |
+| Port buffers | 1.1: the kit's buffer family, sized for the load | `HB1xp67` delay cells | `BUFx2` on every port, since each drives at most four pins (the rule takes `BUFx3` to `BUFx6f` for more): slice 512, top 1,044 |
 | ECO changes | at most 3% of instances per level, moves of at most 5 um | slice 37 (0.08%), top 1 (one delay cell); 0 um | slice 183 (0.40%) threshold swaps, top none; 0 um |
-| SLVT share | at most 25% per level | slice 3.8%, top 2.6% (ECO) | slice 4.75% / 4.96%, top 3.81% / 3.81% |
-| Static IR drop | slice 0.8%, top 1.7% | slice 0.381% / 0.396%, top 0.757% / 0.780% | slice 0.295% / 0.307%, top 0.638% / 0.659% |
+| SLVT share | at most 25% per level | slice 3.8%, top 2.6% (ECO) | slice 4.75% / 4.96%, top 1.52% / 1.52% |
+| Static IR drop | slice 0.8%, top 1.7% | slice 0.381% / 0.396%, top 0.757% / 0.780% | slice 0.295% / 0.307%, top 0.561% / 0.577% |
 | Throughput, scaled to 16 lanes | at most 1,050 cycles per 256-row sweep | 1,024 (2,048 at 8 lanes) | same |
 | Slice cells | planned 28,000, ceiling 56,000 | 38,449 synthesized, 46,206 placed | 38,382 synthesized, 45,555 placed |
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; slice 28/30 and 18/20, top 27/30 and 20/20 | 100% and 100%; slice 28/30 and 18/20, top 26/30 and 20/20 |
@@ -80,14 +80,14 @@ Outlines, frozen with the RTL and unchanged since release 1.0:
 
 ## Freeze points
 
-- RTL: frozen at commit `255b6ac` for release 1.0. Release 1.1 changed it twice, each for a reason from the
-  1.0 power breakdown: each memory's clock gated by its select (`3876c07`), and the key and value pipelines'
-  data registers gated by their stages' valid flags (`2ddbe60`). Both passed the locked bench, coverage,
-  mutants and the four-state reset check. A third change, 424 more of the top's registers gated (`8763b06`),
-  was taken back (`3d4548e`) because the top's tree came out late and skewed with it (run record "Release
-  1.1: the top's buffers and clock again"); its trial layout was later found not equivalent to its netlist
+- RTL: frozen at commit `255b6ac` for release 1.0. Release 1.1 changed it three times, each for a reason from a
+  power breakdown: each memory's clock gated by its select (`3876c07`), the key and value pipelines' data
+  registers gated by their stages' valid flags (`2ddbe60`), and four groups of the top's registers that load in
+  under 1% of cycles gated by their load enables (`fdf38b2`). Each passed the locked bench, coverage, mutants
+  and the four-state reset check. `fdf38b2` takes four of the five groups of `8763b06`, which `3d4548e` had taken
+  back because the top's tree came out late and skewed with it; the slice clock feed of `ffb8017` mends that
   (run record "Release 1.1: the top's latency, the slices' clock pins and gated registers").
-- Base layout: commit `3d4548e` builds release 1.1's base (runs slice-23 and top-15), from which the ECO
+- Base layout: commit `68089eb` builds release 1.1's base (runs slice-24 and top-16), from which the ECO
   rounds in `eco/` start; `84c8738` did so for release 1.0. Pins, pin order, outline, macros and their
   places, the supply grid and the bump points are those of release 1.0.
 
@@ -95,39 +95,43 @@ Outlines, frozen with the RTL and unchanged since release 1.0:
 
 Closed in release 1.1:
 
-- Power: the slice draws 20.33 mW at 770 MHz against 29.43 mW, and the block 137.63 mW against 204.63 mW
-  (140.00 against 209.56 mW at 800 MHz). The power breakdown of the 1.0 runs, the three largest items that no
+- Power: the slice draws 20.33 mW at 770 MHz against 29.43 mW, and the block 137.19 mW against 204.63 mW
+  (139.54 against 209.56 mW at 800 MHz). The top's own cells draw 9.90 and 10.28 mW against targets of 10.06
+  and 10.44 mW (pending row closed). The power breakdown of the 1.0 runs, the three largest items that no
   timing or function needs, and the saving of each lever are in the run records "Release 1.0: power by group
-  of cells", "Release 1.1: power, buffers and the top's clock tree" and "Release 1.1: the top's buffers and
-  clock again".
+  of cells", "Release 1.1: power, buffers and the top's clock tree", "Release 1.1: the top's buffers and
+  clock again" and "Release 1.1: the top's latency, the slices' clock pins and gated registers".
 - The top's clock tree: the causes of release 1.0's 194 ps skew (memory clock buffers on weak trunk nets,
   early gated branches) and of the flow's disagreement with sign-off on hold (the router's extraction reads
   14% more capacitance) are in the run record "Top: clock skew and flow timing against sign-off".
-  The top's register skew fell from 194 to 68.3 ps and its mean latency from 595 to 584 ps; its worst hold
-  slack at sign-off is +6.9 ps in both revisions, against +1.9 ps. The skew target of 80 ps is met since
-  early gated branches get a delay cell after global route (pending row closed).
+  The top's register skew fell from 194 to 57.1 ps and its mean latency from 595 to 577 ps; its worst hold
+  slack at sign-off is +13.6 ps in both revisions, against +1.9 ps. Early gated branches get a delay cell
+  after global route, and the slices' clock pins, whose insertion delay had set the latency of the whole tree,
+  are fed from the register tree after it is built.
 - Slice hold buffers: 1,523, under the target of 2,000 (pending row closed).
 - Port buffers: `BUFx2`, sized by fanout after placement and held; the ECO rounds may change their
   threshold voltage.
-- The top's hold buffers: 4,403, from 9,251, since its estimates follow the extraction rules from the tree on
-  and its scan chains follow the clock leaves.
+- The top's hold buffers: 7,009, from 9,251 in the first release run, since its estimates follow the
+  extraction rules from the tree on and its scan chains follow the clock leaves (4,403 before the slice clock
+  feed; see the pending row on placed cells).
+- Flow timing against sign-off at the top: the flow's final report reads setup 2.1 ps above sign-off and hold
+  equal to it in run top-16 (the release's aim: within 3 ps).
+- Two faults of the flow found with sign-off's equivalence check and mended: the scan reorder could hand a
+  flop's functional loads to another flop (`5fc9c01`; release layouts before it were equivalent), and the
+  memory clock step took a slice's clock feed for a register leaf (`68089eb`).
 - The project's own checks of both revisions, each with its self-test, in `make signoff`.
 - Hand-off views of both revisions (`make handoff`), with release 1.1's figures in the integration notes.
 
 Open, listed with its figure and cause in `signoff/pending`:
 
-- Top placed cells: 38,078 for 21,659 synthesized (1.76 times, target at most 1.5). Setup buffers from
-  timing-driven placement (9,464) on the nets across the 537 um die and hold buffers (4,403) make up most of
-  it; the attempts are in the run record "Release 1.1: the top's buffers and clock again".
-- Power of the top's own standard cells: 10.35 and 10.74 mW against 10.06 and 10.44 mW. Gating 424 more
-  registers read 9.85 mW in a trial but made the tree miss its skew and latency targets, so it was taken
-  back; that trial's layout also fails sign-off's equivalence check against its netlist. A third attempt fed
-  the slices' clock pins apart from the tree, which took up to 98 ps off the top's latency, but no gated layout
-  met all three targets and passed that check (run record "Release 1.1: the top's latency, the slices' clock
-  pins and gated registers").
-- `attnpool_eco`'s frozen check: the top met 800 MHz without any change, and the sign-off command stops on a
-  revision whose layout is its frozen start, also in version 1.6d of the command. This is a `tool:` row; the
-  ECO counts (0 touched, 0 um moved) and the ECO equivalence check stand in.
+- Top placed cells: 40,106 for 21,540 synthesized (1.86 times, target at most 1.5; 1.76 times in the second
+  release run, before the gating and the slice clock feed). Setup buffers from timing-driven placement (9,510)
+  on the nets across the 537 um die and hold buffers (7,009) make up most of it; the attempts are in the run
+  records "Release 1.1: the top's buffers and clock again" and "Release 1.1: the top's latency, the slices'
+  clock pins and gated registers".
+- `attnpool_eco`'s frozen check: the top met 800 MHz without any change (+26.8 ps of setup at 1250 ps), and the
+  sign-off command stops on a revision whose layout is its frozen start, also in version 1.6d of the command.
+  This is a `tool:` row; the ECO counts (0 touched, 0 um moved) and the ECO equivalence check stand in.
 
 Known limits of what was run: the sign-off command's DRC checks a drawn sample of each level's windows (20%)
 and does not judge the rules that the kit's stock blocks break too; the memories have typical-only views, so
@@ -140,8 +144,8 @@ points, all multiplier products or their sums, to 20,000 random cycles in releas
 not register by register and not from an independent reading of the RTL (*Verification*, section "RTL
 against netlist"). The flow times its repairs on the router's extraction, which reads more capacitance than
 sign-off's, so margins in the flow (12 ps of hold and 20 ps of setup at the top) stand in for timing on
-sign-off's extraction. At the top the flow's final report reads setup 23.5 ps below sign-off and hold 5.6 ps
-above it in run top-15. The key-side unit bench passes; the value-side unit bench (`tests/unit/slice_value`)
+sign-off's extraction. At the top the flow's final report reads setup 2.1 ps above sign-off and hold equal to
+it in run top-16. The key-side unit bench passes; the value-side unit bench (`tests/unit/slice_value`)
 fails its eight 16-lane cases, as it did at release 1.0, because the design is built at 8 lanes.
 
 ## Layout of the repository
@@ -185,9 +189,9 @@ the release bars; the command takes the two in runs of their own. Only SIGNOFF P
 `make handoff` writes the hand-off views of both revisions into `build/handoff/` (see the integration notes).
 `make power-breakdown` splits each sign-off run's power by group of cells.
 
-Measured times on this machine, from a clean checkout of `3d4548e` at make's defaults (run record "Release
-1.1: sign-off of both revisions from a clean checkout"): `make layout` 5.2 minutes; `make signoff` 96
-minutes in all, set by the slice's sign-off run (26 minutes) followed by the base top's (63 minutes, most of
+Measured times on this machine, from a clean checkout of `68089eb` at make's defaults (run record "Release
+1.1: sign-off of both revisions from a clean checkout"): `make layout` 5.3 minutes; `make signoff` 99
+minutes in all, set by the slice's sign-off run (28 minutes) followed by the base top's (66 minutes, most of
 it DRC); the project's checks run beside them, the longest being the scan shift simulation (12 minutes).
 `make handoff` takes under 2 minutes. A top's sign-off run needs about 11 GB, so no more than two should run
 at once on a 47 GB machine.
