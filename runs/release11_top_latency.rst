@@ -10,9 +10,10 @@ latency, feeds the slices' clock pins apart from the tree (commit ``ffb8017``), 
 top's scan reorder that made gated layouts differ from their netlists (commit ``5fc9c01``), and gates four of
 the five groups of ``8763b06`` again (commit ``fdf38b2``).
 
-Every trial below ran in a scratch build folder with the committed flow of ``3d4548e`` and its release slice
-(views and GDS of the clean-checkout run), at four threads, from the netlist and the stage that the table
-names. The run table (``runs/runs.csv``) names them ``top-16a`` to ``top-16r``; ``top-16a`` to ``top-16k`` ran
+Every trial below ran in a scratch build folder with the committed flow of ``3d4548e`` and the changes that the
+table names, with that run's release slice (views and GDS), from the netlist and the stage that the table
+names, at three to six threads (the layout steps give the same result at any thread count: the release run at
+eight rebuilt ``top-16q``'s final DEF byte for byte). The run table (``runs/runs.csv``) names them ``top-16a`` to ``top-16r``; ``top-16a`` to ``top-16k`` ran
 with the scan reorder of ``3d4548e``, ``top-16l`` to ``top-16r`` with that of ``5fc9c01``.
 
 How the figures were read
@@ -39,19 +40,20 @@ register.
 With the pins taken off the clock net while the tree is built (trial ``top-16k``, on the gated netlist of
 ``8763b06`` with the builder allowed to copy clock gates, tree stage only), the tree builder's own report gave
 its latest sink 488.7 ps after the clock port, against 650.7 ps for the same netlist and placement with the
-pins on the net (``top-16b``); the registers' mean arrival right after the tree was 519.1 ps. The gated branches of the history pairs are the other limit: each of their gates drives 256 registers
-through five or six levels, so its clock pin needs 260 to 320 ps of lead on its registers (release layout:
+pins on the net (``top-16b``); the registers' mean arrival right after the tree was 519.1 ps. The gated
+branches of the history pairs are the other limit: each of their gates drives 256 registers through five or
+six levels, so its clock pin needs 260 to 320 ps of lead on its registers (release layout:
 257 ps at ``g_pair[7]``, whose gate is fed at 362 ps from a leaf net right under a third-level trunk net).
 
 Trials
 ------
 
-The slice clock feed of trials ``top-16f`` to ``top-16j`` takes the slices' clock pins off the net during the
+The slice clock feed of trials ``top-16f`` to ``top-16j`` and ``top-16l`` to ``top-16r`` takes the slices' clock pins off the net during the
 tree and, after it, hangs each pin on the register tree through one to three feed buffers (``BUFx12f``,
 ``BUFx16f`` or ``BUFx24``), the first beside the tap's driver, the others spread along the way; of the tree's
 nets of even polarity whose arrival lies up to 180 ps before the aim, the 12 nearest the pin are tried, and the
 chain whose arrival at the pin comes nearest the aim is kept. The aim is the registers' mean arrival less the
-slice's insertion delay (314 ps in ``top-16f`` and ``top-16g``, the view's 324.9 ps in ``top-16h``).
+slice's insertion delay (314 ps in ``top-16f`` and ``top-16g``, the view's 324.9 ps from ``top-16h`` on).
 
 .. list-table:: Top trials on gated netlists (arrival in ps; sign-off: own cells in mW, register skew, mean latency, setup and hold in ps)
    :header-rows: 1
@@ -171,8 +173,9 @@ Notes on the trials:
   (``top-16l`` 8,320, ``top-15`` 4,403) and 40,106 placed cells. The rest of the rise against ``top-15`` lies on
   the candidate inputs into the slices (2,356 hold buffers, from 1,337) and the memory inputs (842, from 370).
   Bringing every slice pin onto its aim (``top-16r``: slice 0 at 307.8 ps for an aim of 301.9 ps, against 356.0
-  ps) did not lower it, so the aim at the slow corner is not the cause; the feed's long wires scale less than
-  the tree's cells towards the fast corner, where hold is timed, which was not looked into further.
+  ps) did not lower it, so the aim at the slow corner is not the cause. A likely cause is that the feed's long
+  wires scale less than the tree's cells towards the fast corner, where hold is timed; this was not looked
+  into.
 - With two gates (``top-16m``) the own power stays above the target (10.29 mW) and hold at sign-off is +4.1
   ps, under the target of +5; with five (``top-16n``) the mean arrival is 28 ps above ``top-16l``'s. Four gates
   (``top-16l``, ``top-16q``) are the only set tried that met every target of the top but its placed cells.
@@ -194,8 +197,8 @@ release placement 5 of the top's 14 reordered chains (82, 86, 87, 88 and 93) end
 layouts are equivalent, so none of those cells fed logic as well there; in the gated netlists some did (for the
 netlist of ``8763b06`` the 68 failing registers all belong to the register slave, whose fabric chain 93 ends
 behind an inverter pair). Commit ``5fc9c01`` moves the
-port's own buffer instead (or the port where it has none). With it G1's tree-stage database and the layouts of
-``top-16l`` and ``top-16m`` pass the equivalence check. The slice's 20 chains join their port buffers straight
+port's own buffer instead (or the port where it has none). With it G1's tree-stage database, the layouts of
+``top-16l``, ``top-16m`` and ``top-16q`` and the release run's pass the equivalence check. The slice's 20 chains join their port buffers straight
 from the last flop, so the slice's layout is unchanged by the fix.
 
 Result
@@ -204,7 +207,7 @@ Result
 Commit ``fdf38b2`` gates the dealer's group queue (192 registers), the loader's bag table (144) and the sweep
 controller's batch and command scales and pools (72), which the power run of ``top-14`` shows loading in under
 1% of cycles, and leaves the gatherer's record queue (16 registers, 0.014 mW) ungated, since its gate was hung
-75 ps late on the tree in every trial. With the slice clock feed of ``ffb8017`` and the reorder of ``5fc9c01``,
+75 ps late on the tree in every trial that had it. With the slice clock feed of ``ffb8017`` and the reorder of ``5fc9c01``,
 and the memory clock fix of ``68089eb``, trial ``top-16q`` met the own-power target (9.90 mW against 10.06),
 with register skew 57.1 ps, mean latency 577.2 ps (target: release 1.0's 595 ps), setup +43.9 ps and hold
 +13.6 ps. Its placed cells rose to 40,106, from 38,078, by the hold buffers above. The clean-checkout run of these commits is described in the run record
