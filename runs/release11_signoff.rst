@@ -63,7 +63,7 @@ the ECO revision's layout is the base layout byte for byte; sign-off reads +26.8
 
 From the same clone with ``--release`` (``SIGNOFF_OUT=build/signoff_release``): ``attnpool_slice`` SIGNOFF PASS
 with 29 checks and ``attnpool_slice_eco`` SIGNOFF PASS with 30 (39 and 42 min, run beside the record run's top
-sign-offs at three jobs each). ``attnpool_eco`` was not run with ``--release``: the release bars
+sign-offs at three jobs each), and ``attnpool`` SIGNOFF PASS with 30 (65 min). ``attnpool_eco`` was not run with ``--release``: the release bars
 allow nothing open, and its frozen item is open. ``make handoff`` from the same clone built every view of both
 revisions in 108 s; the abstract LEFs of both levels in both revisions are byte for byte those of the second run.
 

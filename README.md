@@ -25,7 +25,7 @@ revisions from a clean checkout"). The top met 800 MHz without any change, so it
 layout, and the sign-off command's frozen check stops on a revision equal to its frozen start: `attnpool_eco`
 passes its other 29 checks and gives SIGNOFF OPEN on that one item, a `tool:` row in `signoff/pending`, with the
 project's ECO counts and ECO equivalence checks standing in. With `--release` from that clone,
-`attnpool_slice` and `attnpool_slice_eco` give SIGNOFF PASS (29 and 30 checks); `attnpool_eco` was not run
+`attnpool_slice`, `attnpool_slice_eco` and `attnpool` give SIGNOFF PASS (29, 30 and 30 checks); `attnpool_eco` was not run
 so, since the release bars allow nothing open. One target stays open in `signoff/pending` with its figure: the
 top's placed cells (1.86 times synthesis). The second release run (commit `3d4548e`) and the first (`bdb5245`)
 are described in the same run record.
@@ -176,7 +176,7 @@ layout, simulation and equivalence tools that `tools/README.rst` lists with thei
 The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and mutant checks on both
 levels, the four-state reset check, the slice flow through global placement with an equivalence proof of its
 netlist, the early constraint checks of both levels, the floorplan check and the self-tests of the floorplan,
-reset and target checks. From a clean clone of `43d49f0` with an empty home and build folder, `.ci/run` passed
+reset and target checks. From a clean clone of `8a68ab5` with an empty home and build folder, `.ci/run` passed
 its 12 steps in 17 minutes.
 
 `make layout` builds every layout from the committed files: the slice to GDS and its views, the top to GDS,
