@@ -2,7 +2,7 @@
 # Value-side unit tests and the slice smoke test, at 16 and 8 lanes.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD:-/var/cache/girvan/build/unit_slice_value}
+build=${BUILD:-$root/build/unit_slice_value}
 cases=tests/cases/slice_value
 cd "$root"
 mkdir -p "$build"
@@ -15,7 +15,7 @@ value_rtl="rtl/clock_gate.sv rtl/sram_64x256.sv rtl/lag_queue.sv rtl/value_lanes
 key_rtl="rtl/weight_table.sv rtl/query_queue.sv rtl/dot_product.sv rtl/online_softmax.sv rtl/attnpool_slice.sv"
 
 build_bench() {
-  # name, top, package, files...
+  # name, top, package, then options and files
   name=$1; top=$2; package=$3; shift 3
   if ! verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style --assert \
       --top-module "$top" -Mdir "$build/$name" -o "$top" "$package" "$@" > "$build/$name.build.log" 2>&1; then
@@ -29,16 +29,17 @@ build_bench() {
 # run: bench, case, expected outcome (pass, or a message that must appear), plusargs
 run() {
   bench=$1; case=$2; outcome=$3; shift 3
+  lanes=${case##*_l}
   log="$build/$case$*.log"
   log=$(echo "$log" | tr ' +=' '___')
   "$build/$bench/$(ls "$build/$bench" | grep _tb$)" +stimulus=$cases/$case.stim.hex +expect=$cases/$case.expect.txt "$@" \
     > "$log" 2>&1
   if [ "$outcome" = pass ]; then
-    if grep -q '^PASS' "$log" && ! grep -q 'Error\|MISMATCH\|FAIL' "$log"; then
+    if grep -q "^PASS at $lanes lanes" "$log" && ! grep -q 'Error\|MISMATCH\|FAIL' "$log"; then
       echo "$case $*: $(grep '^PASS' "$log")"
     else
       echo "$case $*: FAIL"
-      grep -m 12 'Error\|MISMATCH\|FAIL' "$log"
+      grep -m 12 '^PASS\|Error\|MISMATCH\|FAIL' "$log"
       failures=$((failures + 1))
     fi
   else
@@ -51,12 +52,21 @@ run() {
   fi
 }
 
-mkdir -p "$build/package8"
-sed 's/localparam int VALUE_LANES = 16;/localparam int VALUE_LANES = 8;/' rtl/attnpool_pkg.sv > "$build/package8/attnpool_pkg.sv"
+# The value bench takes its width from its LANES parameter. The slice reads VALUE_LANES from the package,
+# so its 16-lane build gets a copy of the package with that one value changed, and we stop if the copy did
+# not take.
+mkdir -p "$build/package16"
+sed 's/localparam int VALUE_LANES = 8;/localparam int VALUE_LANES = 16;/' rtl/attnpool_pkg.sv \
+  > "$build/package16/attnpool_pkg.sv"
+if ! grep -q 'localparam int VALUE_LANES = 16;' "$build/package16/attnpool_pkg.sv"; then
+  echo "package16: VALUE_LANES not set to 16"
+  exit 1
+fi
 
 for lanes in 16 8; do
-  if [ $lanes = 16 ]; then package=rtl/attnpool_pkg.sv; else package="$build/package8/attnpool_pkg.sv"; fi
-  if build_bench value_l$lanes value_side_tb $package $value_rtl tests/unit/slice_value/value_side_tb.sv; then
+  if [ $lanes = 16 ]; then slice_package="$build/package16/attnpool_pkg.sv"; else slice_package=rtl/attnpool_pkg.sv; fi
+  if build_bench value_l$lanes value_side_tb rtl/attnpool_pkg.sv -GLANES=$lanes \
+      $value_rtl tests/unit/slice_value/value_side_tb.sv; then
     run value_l$lanes accumulate_l$lanes pass
     run value_l$lanes accumulate_l$lanes pass +read_after=6000
     run value_l$lanes accumulate_fast_l$lanes pass
@@ -64,14 +74,18 @@ for lanes in 16 8; do
     run value_l$lanes random_l$lanes pass
     run value_l$lanes bad_spacing_l$lanes "holding bank overwritten"
     run value_l$lanes bad_late_sum_l$lanes "reciprocal not ready"
+
     # a corrupted expected word must be reported
-    sed '10s/^./f/;10s/^ff/0f/' $cases/divide_l$lanes.expect.txt > "$build/corrupt.expect.txt"
-    cp $cases/divide_l$lanes.stim.hex "$build/corrupt.stim.hex"
+    sed '10y/0123456789abcdef/123456789abcdef0/' $cases/divide_l$lanes.expect.txt \
+      > "$build/corrupt_l$lanes.expect.txt"
+    cp $cases/divide_l$lanes.stim.hex "$build/corrupt_l$lanes.stim.hex"
     cases_saved=$cases; cases=$build
-    run value_l$lanes corrupt MISMATCH
+    run value_l$lanes corrupt_l$lanes MISMATCH
     cases=$cases_saved
   fi
-  if build_bench slice_l$lanes slice_smoke_tb $package $value_rtl $key_rtl tests/unit/slice_value/slice_smoke_tb.sv; then
+
+  if build_bench slice_l$lanes slice_smoke_tb $slice_package $value_rtl $key_rtl \
+      tests/unit/slice_value/slice_smoke_tb.sv; then
     run slice_l$lanes slice_smoke_l$lanes pass
     run slice_l$lanes slice_smoke_l$lanes pass +read_after=4000
   fi

@@ -184,8 +184,8 @@ module slice_smoke_tb;
       errors = errors + 1;
     end
     if (errors == 0 && words_read == expected_words) begin
-      $display("PASS: %0d words, %0d NaN bags, %0d delayed reads, %0d rows and %0d bags queued at most, %0d cycles",
-               words_read, nan_pulses, held_reads, most_rows, most_bags, cycle);
+      $display("PASS at %0d lanes: %0d words, %0d NaN bags, %0d delayed reads, %0d rows and %0d bags queued at most, %0d cycles",
+               VALUE_LANES, words_read, nan_pulses, held_reads, most_rows, most_bags, cycle);
     end else begin
       $display("FAIL: %0d errors, %0d of %0d words", errors, words_read, expected_words);
     end
