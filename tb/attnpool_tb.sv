@@ -1851,6 +1851,45 @@ module attnpool_tb;
       end
     endtask
 
+    //--------------------------------------------------------------------------------------------------------------
+    // events just before a reset
+
+    // one row more than a history holds, so the last row is dropped and raises ERROR bit 0
+    function history_t overflow_history();
+      int bags[4];
+      bags = '{64, 64, 64, HISTORY_ROW_LIMIT - 191};
+      return uniform_history(test_random, bags);
+    endfunction
+
+    // Return a quarter cycle after the edge that takes the last queued history beat.
+    task wait_history_taken(string what);
+      longint start;
+      start = clk_cycle;
+      while (hist_queue.size() > 0) begin
+        after_clk();
+        if (clk_cycle - start > longint'(HANG_CYCLES)) fatal($sformatf("%s: history beats not taken", what));
+      end
+    endtask
+
+    // A 257-row history streams in without gaps, and rst_n falls in the cycle after the gap-th edge following
+    // the one that takes the last beat. The dropped row came before the reset, so ERROR bit 0 must show once the
+    // core is back, whatever the gap.
+    task run_status_before_core_reset();
+      hist_gap_percent = 0;
+      for (int gap = 1; gap <= 20; gap++) begin
+        send_history(overflow_history());
+        wait_history_taken("status before a core reset");
+        wait_clk(gap - 1);
+        assert_core_reset(0.2 + 0.2 * real'(gap % 4));
+        release_core_reset(CORE_RESET_CYCLES, 0.9);
+        wait_ready("status before a core reset");
+        wait_clk(STATUS_SETTLE_CYCLES);
+        check_register(ERROR_ADDRESS, 32'h1, $sformatf("row dropped %0d cycles before a core reset", gap));
+        clear_errors(4'b0001);
+      end
+      check_quiet_registers("status before a core reset");
+    endtask
+
   endclass
 
   bench_t bench = new;
@@ -2083,6 +2122,7 @@ module attnpool_tb;
       "core_reset": bench.run_core_reset();
       "fabric_reset": bench.run_fabric_reset();
       "resets": bench.run_resets();
+      "status_before_core_reset": bench.run_status_before_core_reset();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_bench();
