@@ -227,6 +227,7 @@ module attnpool_tb;
   bit core_reset_active = 1'b1;
   longint last_progress_cycle = 0;
   logic [3:0] error_events_seen = '0;
+  logic [3:0] error_events_maybe = '0;
   bit hist_first_cycle_taken = 1'b0;
   bit cand_first_cycle_taken = 1'b0;
   bit hist_ready_before = 1'b0;
@@ -422,7 +423,7 @@ module attnpool_tb;
         return;
       end
       candidate.batch.configs = matched;
-      if (|matched_nan) error_events_seen[3] = 1'b1;
+      if (|matched_nan) add_error_events(4'b1000);
 
       // vectors of the Python model
       if (candidate.batch.has_reference) begin
@@ -450,6 +451,13 @@ module attnpool_tb;
           end
         end
       end
+    endfunction
+
+    // The fabric's base is the second snapshot after its release, and events before it may be missing. Events within
+    // the settling time after the release are therefore allowed in ERROR, not required.
+    function void add_error_events(logic [3:0] events);
+      if (clk_cycle - fabric_release_cycle < longint'(STATUS_SETTLE_CYCLES)) error_events_maybe |= events;
+      else error_events_seen |= events;
     endfunction
 
     function void take_result_beat();
@@ -769,7 +777,7 @@ module attnpool_tb;
     task check_quiet_registers(string what);
       wait_idle(what);
       wait_clk(STATUS_SETTLE_CYCLES);
-      check_register(ERROR_ADDRESS, {28'h0, error_events_seen}, {what, ", ERROR"});
+      check_error_register({what, ", ERROR"});
       check_register(STATUS_ADDRESS, STATUS_IDLE, {what, ", STATUS"});
       check_done_count(what);
     endtask
@@ -777,6 +785,19 @@ module attnpool_tb;
     task clear_errors(logic [3:0] bits);
       ahb_write(ERROR_ADDRESS, {28'h0, bits});
       error_events_seen &= ~bits;
+      error_events_maybe &= ~bits;
+    endtask
+
+    task check_error_register(string what);
+      logic [31:0] data;
+      logic [3:0] allowed;
+      allowed = error_events_seen | error_events_maybe;
+      ahb_read(ERROR_ADDRESS, data);
+      if (data[31:4] !== '0 || (data[3:0] & ~allowed) !== '0 || (data[3:0] & error_events_seen) !== error_events_seen)
+      begin
+        fail($sformatf("%s: register %h reads %h, expected %h with bits %b allowed", what, ERROR_ADDRESS, data,
+                       error_events_seen, error_events_maybe));
+      end
     endtask
 
     //--------------------------------------------------------------------------------------------------------------
@@ -795,9 +816,6 @@ module attnpool_tb;
       sent_histories = {};
       sent_batches = {};
       paired_batches = 0;
-      foreach (completion_cycle[i]) begin
-        if (clk_cycle - completion_cycle[i] < longint'(STATUS_SETTLE_CYCLES)) completion_uncertain[i] = 1;
-      end
     endtask
 
     task release_core_reset(int cycles, real phase = 0.3);
@@ -846,6 +864,7 @@ module attnpool_tb;
       while (ahb_hresetn !== 1'b1) @(posedge hclk);
       fabric_release_cycle = clk_cycle;
       error_events_seen = '0;
+      error_events_maybe = '0;
       register_config = DEFAULT_CONFIG;
       rebase_done(0);
     endtask
@@ -1695,6 +1714,7 @@ module attnpool_tb;
         fabric_release_cycle = clk_cycle;
         rebase_done(0);
         error_events_seen = '0;
+        error_events_maybe = '0;
         register_config = DEFAULT_CONFIG;
         wait_idle("fabric reset in a configuration transfer");
         settle_default_config();
@@ -1755,6 +1775,7 @@ module attnpool_tb;
       fabric_release_cycle = clk_cycle;
       rebase_done(0);
       error_events_seen = '0;
+      error_events_maybe = '0;
       register_config = DEFAULT_CONFIG;
       wait_clk(STATUS_SETTLE_CYCLES);
       res_hold = 1'b0;
@@ -1932,7 +1953,7 @@ module attnpool_tb;
       taken = hist_tvalid === 1'b1 && hist_tready === 1'b1;
       if (taken) begin
         if (!hist_ready_before) hist_first_cycle_taken = 1'b1;
-        error_events_seen |= hist_queue[0].events;
+        bench.add_error_events(hist_queue[0].events);
         void'(hist_queue.pop_front());
         last_progress_cycle = clk_cycle;
       end
