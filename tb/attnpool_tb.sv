@@ -295,6 +295,7 @@ module attnpool_tb;
     int set_wins_seen;
     int lost_runs;
     int single_event_trials;
+    hist_beat_t held_row[$];
 
     // reporting
     function void fail(string message);
@@ -1911,6 +1912,149 @@ module attnpool_tb;
       check_quiet_registers("status before a core reset");
     endtask
 
+    // A small history with one candidate, whose results are held, and a 257-row history whose last row is held
+    // back. The bench then waits until the results are waiting and the other rows are in.
+    task prepare_events(string what);
+      int bags[4];
+      longint start;
+      hist_gap_percent = 0;
+      res_stall_percent = 0;
+      res_hold = 1'b1;
+      bags = '{2, 1, 0, 3};
+      send_history(uniform_history(test_random, bags));
+      void'(send_random_batch(test_random, 1));
+      send_history(overflow_history());
+      held_row = {};
+      repeat (4) held_row.push_front(hist_queue.pop_back());
+      start = clk_cycle;
+      while (hist_queue.size() > 0 || res_tvalid !== 1'b1) begin
+        after_clk();
+        if (clk_cycle - start > longint'(HANG_CYCLES)) fatal($sformatf("%s: set-up hangs", what));
+      end
+    endtask
+
+    // Both events fall within a few cycles. The dropped row's four beats go in while the candidate's last result
+    // beat is on its way, which ends the row first, or once the candidate is complete. Returns a quarter cycle after
+    // the later of the two last beats.
+    task fire_events(string what, bit row_last);
+      int completed;
+      longint start;
+      completed = completion_cycle.size();
+      start = clk_cycle;
+      res_hold = 1'b0;
+      while (row_last ? completion_cycle.size() == completed : result_beat != 15) begin
+        after_clk();
+        if (clk_cycle - start > 200) fatal($sformatf("%s: results not taken", what));
+      end
+      foreach (held_row[i]) hist_queue.push_back(held_row[i]);
+      while (hist_queue.size() > 0 || completion_cycle.size() == completed) begin
+        after_clk();
+        if (clk_cycle - start > 200) fatal($sformatf("%s: last beats not taken", what));
+      end
+    endtask
+
+    // The fabric discards what came before its release. A core reset alone loses nothing: ERROR shows the dropped
+    // row and DONE_COUNT the candidate.
+    task check_after_window(string what, bit core, bit fabric);
+      if (core) wait_ready(what);
+      wait_clk(STATUS_SETTLE_CYCLES);
+      if (error_events_seen !== (fabric ? 4'b0000 : 4'b0001)) fail($sformatf("bench: %s expects ERROR %b", what,
+                                                                           error_events_seen));
+      check_error_register(what);
+      check_done_count(what);
+
+      // the 257-row history still waits in its buffer when the core kept running
+      if (!core) void'(send_random_batch(test_random, 1));
+      if (fabric) settle_default_config();
+      wait_idle(what);
+      clear_errors(4'b0001);
+    endtask
+
+    // rst_n falls, or the fabric reset is requested, in the cycle after the gap-th edge following the events
+    task events_before_reset(int gap, bit core, bit fabric, bit row_last);
+      string what;
+      string resets;
+      string last_event;
+      resets = "fabric";
+      if (core) resets = fabric ? "core and fabric" : "core";
+      last_event = "candidate completed";
+      if (row_last) last_event = "row dropped";
+      what = $sformatf("%s %0d cycles before a %s reset", last_event, gap, resets);
+      prepare_events(what);
+      fire_events(what, row_last);
+      wait_clk(gap - 1);
+      fork
+        if (core) begin
+          assert_core_reset(0.2 + 0.2 * real'(gap % 4));
+          release_core_reset(CORE_RESET_CYCLES, 0.9);
+        end
+        if (fabric) begin
+          @(posedge clk);
+          assert_fabric_reset();
+          release_fabric_reset(FABRIC_RESET_CYCLES);
+        end
+      join
+      check_after_window(what, core, fabric);
+    endtask
+
+    // the events land while the fabric is in reset, the last about gap cycles before its release
+    task events_during_fabric_reset(int gap);
+      string what;
+      what = $sformatf("events %0d cycles before the release of a fabric reset", gap);
+      prepare_events(what);
+      assert_fabric_reset();
+      wait_hclk(FABRIC_RESET_CYCLES);
+      fire_events(what, gap % 2 != 0);
+      wait_clk(gap);
+      release_fabric_reset(1);
+      check_after_window(what, 0, 1);
+    endtask
+
+    task run_window_core_reset();
+      for (int gap = 1; gap <= 20; gap++) events_before_reset(gap, 1, 0, 0);
+      for (int gap = 1; gap <= 20; gap++) events_before_reset(gap, 1, 0, 1);
+      check_quiet_registers("events before core resets");
+    endtask
+
+    task run_window_fabric_reset();
+      for (int gap = 1; gap <= 20; gap++) events_before_reset(gap, 0, 1, gap % 2 != 0);
+      for (int gap = 0; gap <= 12; gap += 3) events_during_fabric_reset(gap);
+      check_quiet_registers("events around fabric resets");
+    endtask
+
+    task run_window_both_resets();
+      for (int gap = 1; gap <= 20; gap++) events_before_reset(gap, 1, 1, gap % 2 != 0);
+      check_quiet_registers("events before both resets");
+    endtask
+
+    // Queued before the power-up, so that the first beats go in the first cycle of ready: a history that ends on
+    // beat 1 of its first row with one candidate, then a 257-row history with one candidate.
+    task queue_power_up_traffic();
+      history_t history;
+      history = new;
+      append_row(history, random_row(test_random, 2'd0), 1);
+      load_history(history);
+      send_history(history);
+      void'(send_random_batch(test_random, 1));
+      send_history(overflow_history());
+      void'(send_random_batch(test_random, 1));
+    endtask
+
+    // The first events may come before the fabric's base snapshot, so they are allowed and not required; the
+    // dropped row comes a thousand cycles later and must show. Nothing else may.
+    task run_window_power_up();
+      logic [31:0] data;
+      wait_clk(2);
+      if (!hist_first_cycle_taken) fail("no history beat was taken in the first cycle of hist_tready");
+      if (!cand_first_cycle_taken) fail("no candidate beat was taken in the first cycle of cand_tready");
+      wait_idle("events after power-up");
+      wait_clk(STATUS_SETTLE_CYCLES);
+      ahb_read(ERROR_ADDRESS, data);
+      note($sformatf("ERROR after power-up traffic %h, DONE_COUNT expected %0d, of which %0d came early", data,
+                     completion_cycle.size(), completion_uncertain.sum() with (int'(item))));
+      check_quiet_registers("events after power-up");
+    endtask
+
   endclass
 
   bench_t bench = new;
@@ -2119,9 +2263,20 @@ module attnpool_tb;
     ahb_hready <= !op.bus_stall;
   end
 
+  // A run may name several tests, separated by commas, which follow one power-up in turn.
+  string test_names[$];
+
   initial begin
+    int start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     test_random = new(64'(seed) * 4 + 1);
     hist_random = new(64'(seed) * 4 + 2);
     cand_random = new(64'(seed) * 4 + 3);
@@ -2130,22 +2285,35 @@ module attnpool_tb;
     current_configs = '{DEFAULT_CONFIG};
 
     // resets at their minimum length, together, from whatever state the simulator starts in
-    if (test_name == "resets" || test_name == "core_reset") bench.power_up(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
-    else bench.power_up(2 * CORE_RESET_CYCLES, 2 * FABRIC_RESET_CYCLES);
+    if (test_names[0] == "window_power_up") bench.queue_power_up_traffic();
+    if (test_names[0] inside {"resets", "core_reset", "window_power_up"}) begin
+      bench.power_up(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
+    end else begin
+      bench.power_up(2 * CORE_RESET_CYCLES, 2 * FABRIC_RESET_CYCLES);
+    end
 
-    case (test_name)
-      "workload": bench.run_workload();
-      "random": bench.run_random();
-      "errors": bench.run_errors();
-      "review": bench.run_review();
-      "numerics": bench.run_numerics();
-      "registers": bench.run_registers();
-      "core_reset": bench.run_core_reset();
-      "fabric_reset": bench.run_fabric_reset();
-      "resets": bench.run_resets();
-      "status_before_core_reset": bench.run_status_before_core_reset();
-      default: bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      case (test_names[i])
+        "workload": bench.run_workload();
+        "random": bench.run_random();
+        "errors": bench.run_errors();
+        "review": bench.run_review();
+        "numerics": bench.run_numerics();
+        "registers": bench.run_registers();
+        "core_reset": bench.run_core_reset();
+        "fabric_reset": bench.run_fabric_reset();
+        "resets": bench.run_resets();
+        "status_before_core_reset": bench.run_status_before_core_reset();
+        "window_power_up": begin
+          if (i == 0) bench.run_window_power_up();
+          else bench.fail("window_power_up must come first in a run");
+        end
+        "window_core_reset": bench.run_window_core_reset();
+        "window_fabric_reset": bench.run_window_fabric_reset();
+        "window_both_resets": bench.run_window_both_resets();
+        default: bench.fail($sformatf("unknown test %s", test_names[i]));
+      endcase
+    end
     bench.finish_bench();
   end
 
