@@ -48,7 +48,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=window_power_up,window_fabric_reset,window_both_resets +verilator+rand+reset+2 +verilator+seed+5 +limit_us=400"
     ]
   },
   "spec": "doc/specification.rst",
