@@ -4,7 +4,8 @@ Verification
 The top-level testbench, ``tb/attnpool_tb.sv``, drives ``attnpool`` only through its ports and checks every
 result beat against a reference model written from the :doc:`interface`. Nothing in the bench looks inside the
 design, and the model shares no code with the RTL. Each run is selected with ``+test=NAME`` (and ``+seed=N``),
-and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line.
+and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A run may name several tests separated by
+commas, which then follow one power-up in turn.
 
 Reference model
 ---------------
@@ -79,13 +80,15 @@ These properties are checked throughout:
    * - AHB-Lite responses
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 in every cycle out of reset
    * - ``ERROR``
-     - equals the kinds of event the bench caused since the last clear, after a settling time; one NaN bag of one
-       candidate sets bit 3 once (described below)
+     - equals the kinds of event the bench caused since the last clear, after a settling time, also across a
+       core reset; an event within 300 ``clk`` cycles after the fabric's release may be missing; one NaN bag of
+       one candidate sets bit 3 once (described below)
    * - ``cand_tready`` with full queues
      - stays low once every slice holds 64 queries and no history has arrived
    * - ``DONE_COUNT``
-     - equals the candidates taken since the fabric's last reset; completions close to a core reset or to the
-       fabric's release may be missing, so the count must lie between the certain and the total number
+     - equals the candidates taken since the fabric's last reset, exactly across a core reset alone;
+       completions within 300 ``clk`` cycles after the fabric's release may be missing, so the count must lie
+       between the certain and the total number
    * - ``STATUS``
      - reads 0x20 when the design is idle, and shows results waiting and busy while results are held
 
@@ -158,9 +161,39 @@ Runs
        (``+verilator+rand+reset+2 +verilator+seed+3``).
      - R10, S4
      - 29 us
+   * - ``test=status_before_core_reset``
+     - A 257-row history, its dropped row 1 to 20 cycles before a core reset, each gap in a reset of its own;
+       ``ERROR`` bit 0 must be set afterwards (described below).
+     -
+     - 36 us
+   * - ``test=window_core_reset``
+     - A dropped row and a completed candidate a few cycles apart, 1 to 20 cycles before a core reset, once
+       with the candidate last and once with the row last; ``ERROR`` bit 0 and an exact ``DONE_COUNT`` after
+       each.
+     -
+     - 81 us
+   * - ``test=window_fabric_reset``
+     - The same events 1 to 20 cycles before a fabric reset, and 0 to 12 cycles before its release while it is
+       asserted; ``ERROR`` and ``DONE_COUNT`` read zero afterwards, and the 257-row history is then swept.
+     -
+     - 129 us
+   * - ``test=window_both_resets``
+     - The same events 1 to 20 cycles before both resets together; ``ERROR`` and ``DONE_COUNT`` read zero.
+     -
+     - 44 us
+   * - ``test=window_power_up``
+     - Both resets at minimum length from a random state. From the first cycle of the ready outputs, a history
+       ending on beat 1 of its first row with one candidate, then a 257-row history with one candidate. The
+       first two events may be missing, the dropped row must show, and nothing else may.
+     -
+     - 5 us
 
-All ten runs of the design take about 7 s together in Verilator. They also pass in the four-state simulator,
-which starts from unknown values; ``tools/bench-fourstate.sh`` runs them there.
+The base revision's list holds the first ten runs and
+``test=window_power_up,window_fabric_reset,window_both_resets`` as an eleventh (with a random start and a
+watchdog of 400 us). ``test=status_before_core_reset`` and ``test=window_core_reset`` fail on release 1.1 and
+are run for the revision with the corrected status counts. The eleven runs take about 12 s together in
+Verilator. The four-state simulator, which starts from unknown values, gives the same verdicts and failure lines
+as Verilator for every run on both register blocks; ``tools/bench-fourstate.sh`` runs them there.
 
 Sweeps across clock-domain transfers
 ------------------------------------
@@ -184,6 +217,30 @@ The same pattern on bit 3 checks that one NaN bag of one candidate is one event.
 completes, an event counted twice would set the bit again after a clear and show as a second run of set reads. An
 event that lands in the cycle just before a clear is never read, so eight trials start in each phase. None may
 show two runs, and some must show one.
+
+Events just before a reset
+--------------------------
+
+The core's status snapshot carries wrapping counts, and it is reloaded only while its transfer is idle, about
+every 15 core cycles. An event in the last cycles before a reset may therefore not have reached the fabric yet.
+The interface keeps every fabric register through a core reset, so an error event or a completed candidate
+before a core reset alone must still reach ``ERROR`` and ``DONE_COUNT``, and the bench expects both exactly
+once the core is back. A fabric reset starts ``ERROR`` and ``DONE_COUNT`` from zero, and nothing that happened
+before its release may appear. The fabric takes the second snapshot after its release as its base, so an event
+shortly after the release may be missing.
+
+The events are placed against the reset from the ports. The last row of a 257-row history is held back, and so
+are the result beats of a candidate of a small history. Both are then let go so that the row is dropped and the
+candidate's last beat is taken within a few cycles of each other, and ``rst_n`` falls, or the fabric reset is
+requested, in the cycle after the ``gap``-th ``clk`` edge that follows the later of the two.
+
+Release 1.1 fails these checks across a core reset alone (run record "Release 1.1: events lost to a core reset
+just after them"). In ``test=status_before_core_reset`` ``ERROR`` stays clear for gaps of 1 to 10 cycles. In
+``test=window_core_reset`` ``DONE_COUNT`` misses the candidate for gaps of 1 to 10 cycles when the candidate
+comes last, and both registers miss their event for gaps of 1 to 4 cycles when the row comes last. The exact
+count also fails ``test=core_reset`` there, whose configuration-transfer sweep places candidates shortly before
+its resets (``DONE_COUNT`` 60 where 62 candidates completed). With the corrected register block, which keeps the
+counts through a core reset alone, every test passes, old and new.
 
 Faults the runs cannot show
 ---------------------------
