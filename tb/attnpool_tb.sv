@@ -2043,15 +2043,17 @@ module attnpool_tb;
     // The first events may come before the fabric's base snapshot, so they are allowed and not required; the
     // dropped row comes a thousand cycles later and must show. Nothing else may.
     task run_window_power_up();
-      logic [31:0] data;
+      logic [31:0] error;
+      logic [31:0] done;
       wait_clk(2);
       if (!hist_first_cycle_taken) fail("no history beat was taken in the first cycle of hist_tready");
       if (!cand_first_cycle_taken) fail("no candidate beat was taken in the first cycle of cand_tready");
       wait_idle("events after power-up");
       wait_clk(STATUS_SETTLE_CYCLES);
-      ahb_read(ERROR_ADDRESS, data);
-      note($sformatf("ERROR after power-up traffic %h, DONE_COUNT expected %0d, of which %0d came early", data,
-                     completion_cycle.size(), completion_uncertain.sum() with (int'(item))));
+      ahb_read(ERROR_ADDRESS, error);
+      ahb_read(DONE_ADDRESS, done);
+      note($sformatf("after power-up traffic ERROR reads %h and DONE_COUNT %0d, of %0d candidates (%0d early)", error,
+                     done, completion_cycle.size(), completion_uncertain.sum() with (int'(item))));
       check_quiet_registers("events after power-up");
     endtask
 
