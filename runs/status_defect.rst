@@ -80,18 +80,18 @@ last::
    [48255.0 ns] FAIL: row dropped 4 cycles before a core reset: DONE_COUNT 10, expected 11 to 11
    window_core_reset: 40 candidates checked, 120 bags against the FP64 bound (largest error 0.38 of it), 18 failures
 
-In ``test=window_power_up`` both early events reached the fabric on both blocks (``ERROR`` read 0x5, and the
-count included the early candidate).
+In ``test=window_power_up`` both early events reached the fabric on both blocks. At commit ``c8510ce``, which
+prints the registers, ``ERROR`` reads 0x5 and ``DONE_COUNT`` 2 of 2, the same from seven random starts.
 
 The whole bench on release 1.1
 ------------------------------
 
 Sign-off's bench check ran the base revision's list, the ten runs of release 1.1 and the window runs of the
-fabric, both resets and power-up as an eleventh, on release 1.1's RTL at commit ``050911d``::
+fabric, both resets and power-up as an eleventh, on release 1.1's RTL at commit ``c8510ce``::
 
    signoff run signoff/attnpool.toml --only bench -j 4 --out build/bench_run
 
-It passed 14 of 15 items in 22 s (``SIGNOFF FAIL``). The one failure is an existing run::
+It passed 14 of 15 items in 26 s (``SIGNOFF FAIL``). The one failure is an existing run::
 
    fail run/test=core_reset: BENCH FAIL, after: [39689.0 ns] FAIL: core reset in configuration transfers: DONE_COUNT 60, expected 62 to 62
 
@@ -109,7 +109,7 @@ The corrected register block
 ----------------------------
 
 For the corrected block we made a scratch design description and configuration in the build folder, equal to
-the base revision's except for the register block and one more run,
+those of the base revision at commit ``c8510ce`` except for the register block and one more run,
 ``test=status_before_core_reset,window_core_reset``, which makes twelve::
 
    signoff run build/scratch/attnpool.toml --only bench,coverage,mutants -j 4 --out build/fix_run
@@ -120,11 +120,11 @@ the base revision's except for the register block and one more run,
    * - Check
      - Result
    * - bench
-     - 16 of 16 items, every run passes (58 s)
+     - 16 of 16 items, every run passes (62 s)
    * - coverage
      - lines 1,492 of 1,492, branches 524 of 524 (66 s)
    * - mutants
-     - 26 of 30 caught over all modules, 19 of 20 in control logic, both above their bars (579 s)
+     - 26 of 30 caught over all modules, 19 of 20 in control logic, both above their bars (580 s)
 
 Two of the survivors lie in the register block. One is the row-overflow count stuck odd, which the plan already
 lists among the faults the runs cannot show. The other holds bit 0 of the partial-row count at 1 while the
