@@ -227,6 +227,7 @@ module attnpool_tb;
   bit core_reset_active = 1'b1;
   longint last_progress_cycle = 0;
   logic [3:0] error_events_seen = '0;
+  logic [3:0] error_events_maybe = '0;
   bit hist_first_cycle_taken = 1'b0;
   bit cand_first_cycle_taken = 1'b0;
   bit hist_ready_before = 1'b0;
@@ -294,6 +295,7 @@ module attnpool_tb;
     int set_wins_seen;
     int lost_runs;
     int single_event_trials;
+    hist_beat_t held_row[$];
 
     // reporting
     function void fail(string message);
@@ -422,7 +424,7 @@ module attnpool_tb;
         return;
       end
       candidate.batch.configs = matched;
-      if (|matched_nan) error_events_seen[3] = 1'b1;
+      if (|matched_nan) add_error_events(4'b1000);
 
       // vectors of the Python model
       if (candidate.batch.has_reference) begin
@@ -450,6 +452,13 @@ module attnpool_tb;
           end
         end
       end
+    endfunction
+
+    // The fabric's base is the second snapshot after its release, and events before it may be missing. Events within
+    // the settling time after the release are therefore allowed in ERROR, not required.
+    function void add_error_events(logic [3:0] events);
+      if (clk_cycle - fabric_release_cycle < longint'(STATUS_SETTLE_CYCLES)) error_events_maybe |= events;
+      else error_events_seen |= events;
     endfunction
 
     function void take_result_beat();
@@ -769,7 +778,7 @@ module attnpool_tb;
     task check_quiet_registers(string what);
       wait_idle(what);
       wait_clk(STATUS_SETTLE_CYCLES);
-      check_register(ERROR_ADDRESS, {28'h0, error_events_seen}, {what, ", ERROR"});
+      check_error_register({what, ", ERROR"});
       check_register(STATUS_ADDRESS, STATUS_IDLE, {what, ", STATUS"});
       check_done_count(what);
     endtask
@@ -777,6 +786,19 @@ module attnpool_tb;
     task clear_errors(logic [3:0] bits);
       ahb_write(ERROR_ADDRESS, {28'h0, bits});
       error_events_seen &= ~bits;
+      error_events_maybe &= ~bits;
+    endtask
+
+    task check_error_register(string what);
+      logic [31:0] data;
+      logic [3:0] allowed;
+      allowed = error_events_seen | error_events_maybe;
+      ahb_read(ERROR_ADDRESS, data);
+      if (data[31:4] !== '0 || (data[3:0] & ~allowed) !== '0 || (data[3:0] & error_events_seen) !== error_events_seen)
+      begin
+        fail($sformatf("%s: register %h reads %h, expected %h with bits %b allowed", what, ERROR_ADDRESS, data,
+                       error_events_seen, error_events_maybe));
+      end
     endtask
 
     //--------------------------------------------------------------------------------------------------------------
@@ -795,9 +817,6 @@ module attnpool_tb;
       sent_histories = {};
       sent_batches = {};
       paired_batches = 0;
-      foreach (completion_cycle[i]) begin
-        if (clk_cycle - completion_cycle[i] < longint'(STATUS_SETTLE_CYCLES)) completion_uncertain[i] = 1;
-      end
     endtask
 
     task release_core_reset(int cycles, real phase = 0.3);
@@ -846,6 +865,7 @@ module attnpool_tb;
       while (ahb_hresetn !== 1'b1) @(posedge hclk);
       fabric_release_cycle = clk_cycle;
       error_events_seen = '0;
+      error_events_maybe = '0;
       register_config = DEFAULT_CONFIG;
       rebase_done(0);
     endtask
@@ -1695,6 +1715,7 @@ module attnpool_tb;
         fabric_release_cycle = clk_cycle;
         rebase_done(0);
         error_events_seen = '0;
+        error_events_maybe = '0;
         register_config = DEFAULT_CONFIG;
         wait_idle("fabric reset in a configuration transfer");
         settle_default_config();
@@ -1755,6 +1776,7 @@ module attnpool_tb;
       fabric_release_cycle = clk_cycle;
       rebase_done(0);
       error_events_seen = '0;
+      error_events_maybe = '0;
       register_config = DEFAULT_CONFIG;
       wait_clk(STATUS_SETTLE_CYCLES);
       res_hold = 1'b0;
@@ -1851,6 +1873,190 @@ module attnpool_tb;
       end
     endtask
 
+    //--------------------------------------------------------------------------------------------------------------
+    // events just before a reset
+
+    // one row more than a history holds, so the last row is dropped and raises ERROR bit 0
+    function history_t overflow_history();
+      int bags[4];
+      bags = '{64, 64, 64, HISTORY_ROW_LIMIT - 191};
+      return uniform_history(test_random, bags);
+    endfunction
+
+    // Return a quarter cycle after the edge that takes the last queued history beat.
+    task wait_history_taken(string what);
+      longint start;
+      start = clk_cycle;
+      while (hist_queue.size() > 0) begin
+        after_clk();
+        if (clk_cycle - start > longint'(HANG_CYCLES)) fatal($sformatf("%s: history beats not taken", what));
+      end
+    endtask
+
+    // A 257-row history streams in without gaps, and rst_n falls in the cycle after the gap-th edge following
+    // the one that takes the last beat. The dropped row came before the reset, so ERROR bit 0 must show once the
+    // core is back, whatever the gap.
+    task run_status_before_core_reset();
+      hist_gap_percent = 0;
+      for (int gap = 1; gap <= 20; gap++) begin
+        send_history(overflow_history());
+        wait_history_taken("status before a core reset");
+        wait_clk(gap - 1);
+        assert_core_reset(0.2 + 0.2 * real'(gap % 4));
+        release_core_reset(CORE_RESET_CYCLES, 0.9);
+        wait_ready("status before a core reset");
+        wait_clk(STATUS_SETTLE_CYCLES);
+        check_register(ERROR_ADDRESS, 32'h1, $sformatf("row dropped %0d cycles before a core reset", gap));
+        clear_errors(4'b0001);
+      end
+      check_quiet_registers("status before a core reset");
+    endtask
+
+    // A small history with one candidate, whose results are held, and a 257-row history whose last row is held
+    // back. The bench then waits until the results are waiting and the other rows are in.
+    task prepare_events(string what);
+      int bags[4];
+      longint start;
+      hist_gap_percent = 0;
+      res_stall_percent = 0;
+      res_hold = 1'b1;
+      bags = '{2, 1, 0, 3};
+      send_history(uniform_history(test_random, bags));
+      void'(send_random_batch(test_random, 1));
+      send_history(overflow_history());
+      held_row = {};
+      repeat (4) held_row.push_front(hist_queue.pop_back());
+      start = clk_cycle;
+      while (hist_queue.size() > 0 || res_tvalid !== 1'b1) begin
+        after_clk();
+        if (clk_cycle - start > longint'(HANG_CYCLES)) fatal($sformatf("%s: set-up hangs", what));
+      end
+    endtask
+
+    // Both events fall within a few cycles. The dropped row's four beats go in while the candidate's last result
+    // beat is on its way, which ends the row first, or once the candidate is complete. Returns a quarter cycle after
+    // the later of the two last beats.
+    task fire_events(string what, bit row_last);
+      int completed;
+      longint start;
+      completed = completion_cycle.size();
+      start = clk_cycle;
+      res_hold = 1'b0;
+      while (row_last ? completion_cycle.size() == completed : result_beat != 15) begin
+        after_clk();
+        if (clk_cycle - start > 200) fatal($sformatf("%s: results not taken", what));
+      end
+      foreach (held_row[i]) hist_queue.push_back(held_row[i]);
+      while (hist_queue.size() > 0 || completion_cycle.size() == completed) begin
+        after_clk();
+        if (clk_cycle - start > 200) fatal($sformatf("%s: last beats not taken", what));
+      end
+    endtask
+
+    // The fabric discards what came before its release. A core reset alone loses nothing: ERROR shows the dropped
+    // row and DONE_COUNT the candidate.
+    task check_after_window(string what, bit core, bit fabric);
+      if (core) wait_ready(what);
+      wait_clk(STATUS_SETTLE_CYCLES);
+      if (error_events_seen !== (fabric ? 4'b0000 : 4'b0001)) fail($sformatf("bench: %s expects ERROR %b", what,
+                                                                           error_events_seen));
+      check_error_register(what);
+      check_done_count(what);
+
+      // the 257-row history still waits in its buffer when the core kept running
+      if (!core) void'(send_random_batch(test_random, 1));
+      if (fabric) settle_default_config();
+      wait_idle(what);
+      clear_errors(4'b0001);
+    endtask
+
+    // rst_n falls, or the fabric reset is requested, in the cycle after the gap-th edge following the events
+    task events_before_reset(int gap, bit core, bit fabric, bit row_last);
+      string what;
+      string resets;
+      string last_event;
+      resets = "fabric";
+      if (core) resets = fabric ? "core and fabric" : "core";
+      last_event = "candidate completed";
+      if (row_last) last_event = "row dropped";
+      what = $sformatf("%s %0d cycles before a %s reset", last_event, gap, resets);
+      prepare_events(what);
+      fire_events(what, row_last);
+      wait_clk(gap - 1);
+      fork
+        if (core) begin
+          assert_core_reset(0.2 + 0.2 * real'(gap % 4));
+          release_core_reset(CORE_RESET_CYCLES, 0.9);
+        end
+        if (fabric) begin
+          @(posedge clk);
+          assert_fabric_reset();
+          release_fabric_reset(FABRIC_RESET_CYCLES);
+        end
+      join
+      check_after_window(what, core, fabric);
+    endtask
+
+    // the events land while the fabric is in reset, the last about gap cycles before its release
+    task events_during_fabric_reset(int gap);
+      string what;
+      what = $sformatf("events %0d cycles before the release of a fabric reset", gap);
+      prepare_events(what);
+      assert_fabric_reset();
+      wait_hclk(FABRIC_RESET_CYCLES);
+      fire_events(what, gap % 2 != 0);
+      wait_clk(gap);
+      release_fabric_reset(1);
+      check_after_window(what, 0, 1);
+    endtask
+
+    task run_window_core_reset();
+      for (int gap = 1; gap <= 20; gap++) events_before_reset(gap, 1, 0, 0);
+      for (int gap = 1; gap <= 20; gap++) events_before_reset(gap, 1, 0, 1);
+      check_quiet_registers("events before core resets");
+    endtask
+
+    task run_window_fabric_reset();
+      for (int gap = 1; gap <= 20; gap++) events_before_reset(gap, 0, 1, gap % 2 != 0);
+      for (int gap = 0; gap <= 12; gap += 3) events_during_fabric_reset(gap);
+      check_quiet_registers("events around fabric resets");
+    endtask
+
+    task run_window_both_resets();
+      for (int gap = 1; gap <= 20; gap++) events_before_reset(gap, 1, 1, gap % 2 != 0);
+      check_quiet_registers("events before both resets");
+    endtask
+
+    // Queued before the power-up, so that the first beats go in the first cycle of ready: a history that ends on
+    // beat 1 of its first row with one candidate, then a 257-row history with one candidate.
+    task queue_power_up_traffic();
+      history_t history;
+      history = new;
+      append_row(history, random_row(test_random, 2'd0), 1);
+      load_history(history);
+      send_history(history);
+      void'(send_random_batch(test_random, 1));
+      send_history(overflow_history());
+      void'(send_random_batch(test_random, 1));
+    endtask
+
+    // The first events may come before the fabric's base snapshot, so they are allowed and not required; the
+    // dropped row comes a thousand cycles later and must show. Nothing else may.
+    task run_window_power_up();
+      logic [31:0] error;
+      logic [31:0] done;
+      wait_clk(2);
+      if (!hist_first_cycle_taken) fail("no history beat was taken in the first cycle of hist_tready");
+      if (!cand_first_cycle_taken) fail("no candidate beat was taken in the first cycle of cand_tready");
+      wait_idle("events after power-up");
+      wait_clk(STATUS_SETTLE_CYCLES);
+      ahb_read(ERROR_ADDRESS, error);
+      ahb_read(DONE_ADDRESS, done);
+      note($sformatf("after power-up traffic ERROR reads %h and DONE_COUNT %0d, of %0d candidates (%0d early)", error,
+                     done, completion_cycle.size(), completion_uncertain.sum() with (int'(item))));
+      check_quiet_registers("events after power-up");
+    endtask
+
   endclass
 
   bench_t bench = new;
@@ -1893,7 +2099,7 @@ module attnpool_tb;
       taken = hist_tvalid === 1'b1 && hist_tready === 1'b1;
       if (taken) begin
         if (!hist_ready_before) hist_first_cycle_taken = 1'b1;
-        error_events_seen |= hist_queue[0].events;
+        bench.add_error_events(hist_queue[0].events);
         void'(hist_queue.pop_front());
         last_progress_cycle = clk_cycle;
       end
@@ -2059,9 +2265,20 @@ module attnpool_tb;
     ahb_hready <= !op.bus_stall;
   end
 
+  // A run may name several tests, separated by commas, which follow one power-up in turn.
+  string test_names[$];
+
   initial begin
+    int start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     test_random = new(64'(seed) * 4 + 1);
     hist_random = new(64'(seed) * 4 + 2);
     cand_random = new(64'(seed) * 4 + 3);
@@ -2070,21 +2287,35 @@ module attnpool_tb;
     current_configs = '{DEFAULT_CONFIG};
 
     // resets at their minimum length, together, from whatever state the simulator starts in
-    if (test_name == "resets" || test_name == "core_reset") bench.power_up(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
-    else bench.power_up(2 * CORE_RESET_CYCLES, 2 * FABRIC_RESET_CYCLES);
+    if (test_names[0] == "window_power_up") bench.queue_power_up_traffic();
+    if (test_names[0] inside {"resets", "core_reset", "window_power_up"}) begin
+      bench.power_up(CORE_RESET_CYCLES, FABRIC_RESET_CYCLES);
+    end else begin
+      bench.power_up(2 * CORE_RESET_CYCLES, 2 * FABRIC_RESET_CYCLES);
+    end
 
-    case (test_name)
-      "workload": bench.run_workload();
-      "random": bench.run_random();
-      "errors": bench.run_errors();
-      "review": bench.run_review();
-      "numerics": bench.run_numerics();
-      "registers": bench.run_registers();
-      "core_reset": bench.run_core_reset();
-      "fabric_reset": bench.run_fabric_reset();
-      "resets": bench.run_resets();
-      default: bench.fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      case (test_names[i])
+        "workload": bench.run_workload();
+        "random": bench.run_random();
+        "errors": bench.run_errors();
+        "review": bench.run_review();
+        "numerics": bench.run_numerics();
+        "registers": bench.run_registers();
+        "core_reset": bench.run_core_reset();
+        "fabric_reset": bench.run_fabric_reset();
+        "resets": bench.run_resets();
+        "status_before_core_reset": bench.run_status_before_core_reset();
+        "window_power_up": begin
+          if (i == 0) bench.run_window_power_up();
+          else bench.fail("window_power_up must come first in a run");
+        end
+        "window_core_reset": bench.run_window_core_reset();
+        "window_fabric_reset": bench.run_window_fabric_reset();
+        "window_both_resets": bench.run_window_both_resets();
+        default: bench.fail($sformatf("unknown test %s", test_names[i]));
+      endcase
+    end
     bench.finish_bench();
   end
 
