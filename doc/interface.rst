@@ -270,7 +270,13 @@ error kind, an 8-bit wrapping count of completed candidates and a mark for the f
 reset. The fabric adds the difference between consecutive snapshots' counts to ``DONE_COUNT`` and sets an
 ``ERROR`` bit when its count moved. A snapshot with the first mark is taken as a base only. After a fabric reset the
 first snapshot is discarded, because it may date from before or early in the reset, and the second is
-taken as the base. A write of 1 to an ``ERROR`` bit clears it, but an error that arrives in the
+taken as the base.
+
+The revisions differ across a core reset. In the 770 MHz revision and the 800 MHz timing ECO the core reset
+clears the counts and sets the first mark, so an error event or a completed candidate within about 15 core
+cycles before a core reset can be lost from ``ERROR`` and ``DONE_COUNT``. This is a known defect of both. In
+the fixed 800 MHz revision (``attnpool_fix``) the counts and the mark are cleared only while both resets are
+asserted, so after a core reset alone ``ERROR`` and ``DONE_COUNT`` show every event and completion before it. A write of 1 to an ``ERROR`` bit clears it, but an error that arrives in the
 same cycle keeps it set.
 
 Resets
@@ -286,7 +292,7 @@ Resets
    * - ``rst_n`` (core)
      - 16 ``clk`` cycles
      - Both history buffers' states, candidate queues, sweeps, results, the output stage, the ready flag
-     - Every fabric register
+     - Every fabric register, and in the fixed revision the status counts
    * - ``ahb_hresetn`` (fabric)
      - 8 ``hclk`` cycles
      - Every register to its reset value, the handshake states
