@@ -5,10 +5,10 @@ CI_JOBS ?= 4
 CI_SLICE_DEF ?= build/attnpool_slice/attnpool_slice_placed.def
 CI_TOP_NETLIST ?= build/attnpool/synth/attnpool.v
 CI_SLICE_VIEW_SOURCE ?= 3_place
-CI_STEPS := ci-slice-function ci-top-function fourstate-reset fourstate-reset-selftest slice-place slice-equivalence \
+CI_STEPS := ci-slice-function ci-top-function ci-fix-function fourstate-reset fourstate-reset-fix-rtl fourstate-reset-selftest slice-place slice-equivalence \
 	ci-slice-early ci-top-synth ci-top-early check-floorplan check-floorplan-selftest check-targets-selftest
 
-.PHONY: ci ci-slice-function ci-top-function ci-slice-early ci-top-synth ci-top-early check-floorplan check-floorplan-selftest
+.PHONY: ci ci-slice-function ci-top-function ci-fix-function ci-slice-early ci-top-synth ci-top-early check-floorplan check-floorplan-selftest
 
 # Every step runs, so that one failure does not hide the next; a step that cannot run counts as failed.
 ci:
@@ -32,6 +32,10 @@ ci-slice-function:
 
 ci-top-function:
 	signoff run signoff/attnpool.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/attnpool
+
+# The fixed revision's RTL is the patched copy, so it is made first. Its coverage and mutants run in make signoff.
+ci-fix-function: fix-rtl
+	signoff run signoff/attnpool_fix.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/attnpool_fix
 
 # constraints of each level, on the placed slice and the synthesized top
 ci-slice-early:

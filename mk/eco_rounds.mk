@@ -77,3 +77,17 @@ $(top_ECO_FINAL_FILES): $(slice_ECO_FINAL)/attnpool_slice.gds
 slice-eco: $(slice_ECO_FINAL_FILES)
 slice-eco-views: $(SLICE_ECO_VIEW_FILES)
 top-eco: $(top_ECO_FINAL_FILES)
+
+# The 800 MHz revision with the status fix: rounds eco/fix_round*.tcl on the ECO top's final database, which
+# change only wires and the connections of spare cells. The slices are the ECO slice's.
+$(top_ECO_RESULTS)/6_final.odb: $(top_ECO_FINAL_FILES) ;
+$(top_ECO_RESULTS)/1_2_yosys.sdc: $(top_ECO_RESULTS)/eco_0.odb ;
+
+fix_ECO_BUILD := $(BUILD)/attnpool_fix
+fix_ECO_ORFS = $(call eco_orfs,attnpool,attnpool,$(fix_ECO_BUILD),TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(abspath $(TOP_SDC)) \
+	SLICE_VIEWS=$(SLICE_ECO_VIEWS) SLICE_GDS=$(slice_ECO_FINAL)/attnpool_slice.gds)
+$(eval $(call eco_level,fix,attnpool,$(top_ECO_RESULTS)))
+$(fix_ECO_FINAL_FILES): $(slice_ECO_FINAL)/attnpool_slice.gds
+
+.PHONY: fix-layout
+fix-layout: $(fix_ECO_FINAL_FILES)
