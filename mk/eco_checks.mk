@@ -10,7 +10,7 @@ ECO_COUNTS_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_L
 # $(call eco_counts,LEVEL,BASE_DEF,ECO_DEF,OUT_DIR,MORE_LEFS)
 eco_counts = python3 scripts/eco_counts.py --level $(1) --base $(2) --eco $(3) $(addprefix --lef ,$(ECO_COUNTS_LEFS) $(5)) --out $(4)
 
-.PHONY: eco-counts eco-counts-base eco-counts-selftest
+.PHONY: eco-counts eco-counts-base eco-counts-fix eco-counts-selftest
 
 # Both levels run, so that a failure at one does not hide the other.
 eco-counts:
@@ -22,6 +22,14 @@ eco-counts:
 eco-counts-base:
 	@$(MAKE) --no-print-directory eco-counts ECO_SLICE_DEF=$(ECO_SLICE_BASE_DEF) ECO_TOP_DEF=$(ECO_TOP_BASE_DEF) \
 	  ECO_COUNTS_OUT=$(ECO_COUNTS_OUT)/base
+
+# The metal-only fix against the ECO top: nothing may be added, removed, resized or moved.
+ECO_FIX_DEF ?= $(BUILD)/attnpool_fix/final/attnpool.def
+
+eco-counts-fix:
+	@$(call eco_counts,attnpool,$(ECO_TOP_DEF),$(ECO_FIX_DEF),$(ECO_COUNTS_OUT)/fix,$(BUILD)/attnpool_slice_eco/views/attnpool_slice.lef) \
+	  | tee $(ECO_COUNTS_OUT)/fix.log; [ $${PIPESTATUS[0]} -eq 0 ]
+	grep -q "touched  *0 " $(ECO_COUNTS_OUT)/fix.log
 
 # The good case must pass at exactly its limits, and each bad case must fail for its own reason alone.
 ECO_COUNTS_CASE := tests/cases/eco_counts

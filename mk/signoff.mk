@@ -12,7 +12,7 @@ SIGNOFF_PARALLEL ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-fix
 SIGNOFF_CHECKS := flat-timing flat-timing-eco flat-timing-fix scan-shift scan-shift-eco scan-shift-fix fourstate-reset \
-	fourstate-reset-netlists fourstate-reset-eco fourstate-reset-fix eco-counts slice-eco-equivalence top-eco-equivalence check-targets slice-clocks top-clocks
+	fourstate-reset-netlists fourstate-reset-eco fourstate-reset-fix eco-counts eco-counts-fix slice-eco-equivalence top-eco-equivalence check-targets slice-clocks top-clocks
 SIGNOFF_SELFTESTS := flat-timing-selftest scan-shift-selftest fourstate-reset-selftest fourstate-reset-netlist-selftest \
 	check-targets-selftest eco-counts-selftest eco-equivalence-selftest power-breakdown-selftest
 # the sign-off runs first, since they take hours and the project's checks minutes
@@ -54,7 +54,8 @@ signoff-step-scan-shift-selftest: signoff-step-scan-shift-fix
 signoff-step-fourstate-reset-selftest: signoff-step-fourstate-reset
 signoff-step-fourstate-reset-netlist-selftest: signoff-step-fourstate-reset-netlists
 signoff-step-check-targets-selftest: signoff-step-check-targets
-signoff-step-eco-counts-selftest: signoff-step-eco-counts
+signoff-step-eco-counts-fix: signoff-step-eco-counts
+signoff-step-eco-counts-selftest: signoff-step-eco-counts-fix
 signoff-step-top-eco-equivalence: signoff-step-slice-eco-equivalence
 signoff-step-eco-equivalence-selftest: signoff-step-top-eco-equivalence
 
