@@ -22,3 +22,11 @@ $(FIX_NETLIST): $(call stamp,fix_synth,$(FIX_SOURCES) $(TOP_SDC) tools/synth.tcl
 	mkdir -p $(@D)
 	SYNTH_BLOCK_VIEWS=$(SLICE_VIEWS)/attnpool_slice_slow.lib SYNTH_BLOCKS=attnpool_slice \
 	$(call synthesize,attnpool,$(@D),$(TOP_SDC),$(filter-out DFFASRHQNx1*,$(SYNTH_DONT_USE)),$(call design_files,designs/attnpool_fix.json))
+
+# Tables for the fix's run record, from the round's list of changes, both layouts and both sign-off runs
+.PHONY: fix-record
+
+fix-record:
+	python3 scripts/fix_record.py --changes $(FIX_BUILD)/reports/asap7/attnpool/base/fix_changes.rpt \
+	  --before-def $(BUILD)/attnpool_eco/final/attnpool.def --after-def $(FIX_BUILD)/final/attnpool.def \
+	  --before-signoff $(SIGNOFF_OUT)/attnpool_eco --after-signoff $(SIGNOFF_OUT)/attnpool_fix | tee $(FIX_BUILD)/fix_record.txt
