@@ -254,6 +254,7 @@ module attnpool_tb;
   longint completion_cycle[$];
   bit completion_uncertain[$];
   longint fabric_release_cycle = 0;
+  bit done_count_exact = 1'b0;
 
   // result stream: take beats, hold checks, back-pressure
   bit result_stalled = 1'b0;
@@ -817,6 +818,14 @@ module attnpool_tb;
       sent_histories = {};
       sent_batches = {};
       paired_batches = 0;
+
+      // Release 1.1 may lose completions just before a core reset alone, so they are allowed to be missing unless
+      // the run asks for an exact DONE_COUNT. ERROR gets no such allowance.
+      if (!done_count_exact) begin
+        foreach (completion_cycle[i]) begin
+          if (clk_cycle - completion_cycle[i] < longint'(STATUS_SETTLE_CYCLES)) completion_uncertain[i] = 1;
+        end
+      end
     endtask
 
     task release_core_reset(int cycles, real phase = 0.3);
@@ -1953,8 +1962,8 @@ module attnpool_tb;
       end
     endtask
 
-    // The fabric discards what came before its release. A core reset alone loses nothing: ERROR shows the dropped
-    // row and DONE_COUNT the candidate.
+    // The fabric discards what came before its release. After a core reset alone ERROR shows the dropped row, and
+    // DONE_COUNT the candidate if the run asks for an exact count.
     task check_after_window(string what, bit core, bit fabric);
       if (core) wait_ready(what);
       wait_clk(STATUS_SETTLE_CYCLES);
@@ -2272,6 +2281,7 @@ module attnpool_tb;
     int start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    done_count_exact = $test$plusargs("done_count_exact");
     start = 0;
     for (int i = 0; i <= test_name.len(); i++) begin
       if (i == test_name.len() || test_name[i] == ",") begin
