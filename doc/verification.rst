@@ -86,9 +86,10 @@ These properties are checked throughout:
    * - ``cand_tready`` with full queues
      - stays low once every slice holds 64 queries and no history has arrived
    * - ``DONE_COUNT``
-     - equals the candidates taken since the fabric's last reset, exactly across a core reset alone;
-       completions within 300 ``clk`` cycles after the fabric's release may be missing, so the count must lie
-       between the certain and the total number
+     - equals the candidates taken since the fabric's last reset. Completions within 300 ``clk`` cycles after
+       the fabric's release may be missing, and so may those within 300 ``clk`` cycles before a core reset
+       alone unless the run gives ``+done_count_exact``. The count must lie between the certain and the total
+       number
    * - ``STATUS``
      - reads 0x20 when the design is idle, and shows results waiting and busy while results are held
 
@@ -168,8 +169,8 @@ Runs
      - 36 us
    * - ``test=window_core_reset``
      - A dropped row and a completed candidate a few cycles apart, 1 to 20 cycles before a core reset, once
-       with the candidate last and once with the row last; ``ERROR`` bit 0 and an exact ``DONE_COUNT`` after
-       each.
+       with the candidate last and once with the row last. ``ERROR`` bit 0 must be set after each, and with
+       ``+done_count_exact`` ``DONE_COUNT`` must count the candidate.
      -
      - 81 us
    * - ``test=window_fabric_reset``
@@ -188,12 +189,21 @@ Runs
      -
      - 5 us
 
-The base revision's list holds the first ten runs and
+The base revision's list, which the timing ECO revision shares, holds the first ten runs and
 ``test=window_power_up,window_fabric_reset,window_both_resets`` as an eleventh (with a random start and a
 watchdog of 400 us). ``test=status_before_core_reset`` and ``test=window_core_reset`` fail on release 1.1 and
-are run for the revision with the corrected status counts. The eleven runs take about 12 s together in
-Verilator. The four-state simulator, which starts from unknown values, gives the same verdicts and failure lines
-as Verilator for every run on both register blocks; ``tools/bench-fourstate.sh`` runs them there.
+are left out of it. The slice's list holds the first ten runs, which it runs through the top-level bench with
+the top's RTL around the slices.
+
+The fixed revision's list (``attnpool_fix``) holds the same eleven runs, with ``+done_count_exact`` added to
+``test=core_reset``, ``test=resets`` and the window run, and
+``test=status_before_core_reset,window_core_reset +done_count_exact`` as a twelfth. The plusarg changes
+nothing in ``test=resets``, where every core reset meets a fabric reset, but it keeps the rule the same in
+every run of that list that resets the core.
+
+Either list takes about 11 s together in Verilator. The four-state simulator, which starts from unknown values,
+gives the same verdicts and failure lines as Verilator for every run of both lists and for the two runs of the
+status defect on release 1.1. ``tools/bench-fourstate.sh`` runs them there.
 
 Sweeps across clock-domain transfers
 ------------------------------------
@@ -223,11 +233,32 @@ Events just before a reset
 
 The core's status snapshot carries wrapping counts, and it is reloaded only while its transfer is idle, about
 every 15 core cycles. An event in the last cycles before a reset may therefore not have reached the fabric yet.
-The interface keeps every fabric register through a core reset, so an error event or a completed candidate
-before a core reset alone must still reach ``ERROR`` and ``DONE_COUNT``, and the bench expects both exactly
-once the core is back. A fabric reset starts ``ERROR`` and ``DONE_COUNT`` from zero, and nothing that happened
-before its release may appear. The fabric takes the second snapshot after its release as its base, so an event
-shortly after the release may be missing.
+The interface keeps every fabric register through a core reset, so an error event before a core reset alone
+must still reach ``ERROR``, and the bench expects it once the core is back in every run. A fabric reset starts
+``ERROR`` and ``DONE_COUNT`` from zero, and nothing that happened before its release may appear. The fabric
+takes the second snapshot after its release as its base, so an event shortly after the release may be missing.
+
+For ``DONE_COUNT`` across a core reset alone the rule depends on the revision. The interface of the 770 MHz
+revision and of the timing ECO allows completions close to a core reset to be missing, as release 1.1's runs
+did, so the bench treats completions within 300 ``clk`` cycles before a core reset as uncertain and asks for
+a count between the certain and the total number. The fixed revision keeps the core's counts through a core
+reset alone, and its runs give ``+done_count_exact``, with which every completion before the reset must be
+counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Revision
+     - Plusarg
+     - Across a core reset alone
+   * - 770 MHz and timing ECO
+     - none
+     - ``ERROR`` shows every event. ``DONE_COUNT`` may miss completions within 300 ``clk`` cycles before
+       the reset.
+   * - Fixed (``attnpool_fix``)
+     - ``+done_count_exact``
+     - ``ERROR`` shows every event. ``DONE_COUNT`` counts every completion.
 
 The events are placed against the reset from the ports. The last row of a 257-row history is held back, and so
 are the result beats of a candidate of a small history. Both are then let go so that the row is dropped and the
@@ -235,12 +266,13 @@ candidate's last beat is taken within a few cycles of each other, and ``rst_n`` 
 requested, in the cycle after the ``gap``-th ``clk`` edge that follows the later of the two.
 
 Release 1.1 fails these checks across a core reset alone (run record "Release 1.1: events lost to a core reset
-just after them"). In ``test=status_before_core_reset`` ``ERROR`` stays clear for gaps of 1 to 10 cycles. In
-``test=window_core_reset`` ``DONE_COUNT`` misses the candidate for gaps of 1 to 10 cycles when the candidate
-comes last, and both registers miss their event for gaps of 1 to 4 cycles when the row comes last. The exact
-count also fails ``test=core_reset`` there, whose configuration-transfer sweep places candidates shortly before
-its resets (``DONE_COUNT`` 60 where 62 candidates completed). With the corrected register block, which keeps the
-counts through a core reset alone, every test passes, old and new.
+just after them"). In ``test=status_before_core_reset`` ``ERROR`` stays clear for gaps of 1 to 10 cycles. Run
+alone, ``test=window_core_reset`` finds ``ERROR`` clear after a row dropped 1 to 4 cycles before the reset, and
+with ``+done_count_exact`` ``DONE_COUNT`` also misses the candidate for gaps of up to 9 or 10 cycles, by the
+run's phase. The exact count would also fail ``test=core_reset`` there, whose configuration-transfer sweep
+places candidates shortly before its resets (``DONE_COUNT`` 60 where 62 candidates completed), so release 1.1's
+runs keep the range. With the fixed register block, which keeps the counts through a core reset alone, every
+run of the fixed revision's list passes.
 
 Faults the runs cannot show
 ---------------------------
@@ -282,6 +314,18 @@ The sign-off's mutation check inverts or fixes single bits of the RTL. These fau
      - The count then moves by two per event. Only eight dropped rows between two status snapshots would leave it
        unmoved, but rows arrive at most one per four cycles and snapshots follow about every 15 core cycles at
        the specified clocks.
+   * - Fixed revision: partial-row event count stuck odd
+     - The count moves by two per event, and only eight histories ending mid-row between two snapshots would
+       leave it unmoved. Each history after the first two waits for a sweep to free its buffer: eight empty
+       histories, with their batches queued beforehand, end over 214 cycles and no three of them within 70
+       (run record "Release 1.1: events lost to a core reset just after them").
+   * - Fixed revision: the fabric ignores the first mark
+     - The mark is set only when both resets clear the counts, which can go on until about two ``clk`` cycles
+       after the fabric's release. The fabric's base, its second snapshot after the release, is loaded only
+       once the first has been acknowledged and the acknowledgement withdrawn, about eight ``clk`` cycles after
+       the release at the earliest. The marked snapshot is therefore the one the fabric discards or the one it
+       takes as its base, and neither adds to ``ERROR`` or ``DONE_COUNT``. For the same reason the value the
+       counts are cleared to never reaches a port.
 
 Reset state and final netlists
 ------------------------------
