@@ -194,8 +194,8 @@ Four of the five survivors are faults that the verification plan already lists: 
 with bit 13 set, the row-overflow count stuck odd, the dealer's queue count of slice 3 without bit 6, and the
 normalizer's last bank group never cleared. The fifth, number 94, sets bit 0 of the output of the multiplexer in
 front of the partial-row count. That multiplexer picks between zero and the incremented count, so the register
-loads bit 0 as 1 in every cycle, not only while the counts are cleared, and the count is stuck odd like the row-overflow
-count.
+loads bit 0 as 1 in every cycle, not only while the counts are cleared, and the count is stuck odd like the
+row-overflow count.
 
 Faults of the fixed revision that no run shows
 ----------------------------------------------
