@@ -68,10 +68,10 @@ scheme = "synchroniser"
 from = ["u_ahb_regs.cfg_req", "u_ahb_regs.cfg_ack", "u_ahb_regs.core_request", "u_ahb_regs.st_req", "u_ahb_regs.st_ack"]
 reason = "request and acknowledge levels of the configuration and status handshakes, each into a two-flop synchronizer"
 
-# The fix's spare flop that registers ahb_hresetn on hclk goes by its spare name in the layout.
+# The spare flop that registers ahb_hresetn on hclk goes by its output net, since its name is that of its cluster.
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_0_dff0"]
+from = ["u_ahb_regs.fabric_active_n"]
 reason = "the fabric reset, registered on hclk, into the two-flop synchronizer that lets the core reset clear the event counts only while the fabric is in reset too"
 
 [[crossing]]
