@@ -66,7 +66,8 @@ $(SLICE_RESULTS)/1_2_yosys.sdc: $(call stamp,slice_sdc,$(SLICE_SDC))
 # has changed; removing the stage's first database makes the flow redo the whole stage.
 SLICE_LOGS := $(SLICE_BUILD)/logs/asap7/attnpool_slice/base
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix flow/,attnpool_slice/config.mk attnpool_slice/outline.tcl attnpool_slice/macros.tcl \
-	attnpool_slice/pins.tcl attnpool_slice/pdn.tcl attnpool_slice/channel_straps.tcl scan_swap.tcl)
+	attnpool_slice/pins.tcl attnpool_slice/pdn.tcl attnpool_slice/channel_straps.tcl attnpool_slice/after_grid.tcl \
+	spare_cells.tcl scan_swap.tcl)
 SLICE_PLACE_SCRIPTS := flow/scan_stitch.tcl
 SLICE_CTS_SCRIPTS := flow/attnpool_slice/stage_cts.mk flow/attnpool_slice/after_tree.tcl flow/clock_tree.tcl \
 	flow/scan_reorder.tcl flow/memory_clocks.tcl flow/repair_after_tree.tcl
@@ -101,7 +102,7 @@ slice-cts: $(SLICE_RESULTS)/4_cts.odb
 # and utilization, and writes the placed DEF.
 slice-place: $(SLICE_BUILD)/attnpool_slice_placed.def
 
-$(SLICE_BUILD)/attnpool_slice_placed.def: $(SLICE_RESULTS)/3_place.odb $(call stamp,slice_report_place,flow/report_place.tcl)
+$(SLICE_BUILD)/attnpool_slice_placed.def: $(SLICE_RESULTS)/3_place.odb $(call stamp,slice_report_place,flow/report_place.tcl flow/spare_reach.tcl)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place PLACED_DEF=$@
 
 # Global route with repair at both corners. Detailed routing is judged on its report: overflow, slack and
@@ -110,13 +111,13 @@ slice-grt: $(SLICE_LOGS)/5_report_grt.log
 
 slice-route: $(SLICE_LOGS)/5_report_route.log
 
-$(SLICE_LOGS)/5_report_grt.log: $(SLICE_RESULTS)/5_1_grt.odb $(call stamp,report_stage,flow/report_stage.tcl)
+$(SLICE_LOGS)/5_report_grt.log: $(SLICE_RESULTS)/5_1_grt.odb $(call stamp,report_stage,flow/report_stage.tcl flow/spare_reach.tcl)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=5_report_grt REPORT_STAGE=5_1_grt
 
-$(SLICE_LOGS)/5_report_route.log: $(SLICE_RESULTS)/5_route.odb $(call stamp,report_stage,flow/report_stage.tcl)
+$(SLICE_LOGS)/5_report_route.log: $(SLICE_RESULTS)/5_route.odb $(call stamp,report_stage,flow/report_stage.tcl flow/spare_reach.tcl)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=5_report_route REPORT_STAGE=5_route
 
-$(SLICE_LOGS)/6_report_final.log: $(SLICE_RESULTS)/6_final.odb $(call stamp,report_stage,flow/report_stage.tcl)
+$(SLICE_LOGS)/6_report_final.log: $(SLICE_RESULTS)/6_final.odb $(call stamp,report_stage,flow/report_stage.tcl flow/spare_reach.tcl)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_report_final REPORT_STAGE=6_final
 
 # final DEF, GDS, netlist, parasitics and constraints, copied to the folder that sign-off and the top read
@@ -190,7 +191,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(call stamp,top_sdc,$(TOP_SDC))
 
 # layout stages, restarted as the slice's are
 TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/,attnpool/config.mk attnpool/outline.tcl attnpool/macros.tcl attnpool/pins.tcl \
-	attnpool/pdn.tcl attnpool/bump_points.tcl scan_swap.tcl)
+	attnpool/pdn.tcl attnpool/bump_points.tcl attnpool/after_grid.tcl spare_cells.tcl scan_swap.tcl)
 TOP_PLACE_SCRIPTS := flow/scan_stitch.tcl flow/attnpool/regions.tcl $(TOP_TOOL_HOOK_FILES)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(SLICE_VIEW_FILES) \
@@ -229,16 +230,16 @@ top-grt: $(TOP_LOGS)/5_report_grt.log
 
 top-route: $(TOP_LOGS)/5_report_route.log
 
-$(TOP_LOGS)/4_report_cts.log: $(TOP_RESULTS)/4_cts.odb $(call stamp,report_stage,flow/report_stage.tcl)
+$(TOP_LOGS)/4_report_cts.log: $(TOP_RESULTS)/4_cts.odb $(call stamp,report_stage,flow/report_stage.tcl flow/spare_reach.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=4_report_cts REPORT_STAGE=4_cts
 
-$(TOP_LOGS)/5_report_grt.log: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,report_stage,flow/report_stage.tcl)
+$(TOP_LOGS)/5_report_grt.log: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,report_stage,flow/report_stage.tcl flow/spare_reach.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=5_report_grt REPORT_STAGE=5_1_grt
 
-$(TOP_LOGS)/5_report_route.log: $(TOP_RESULTS)/5_route.odb $(call stamp,report_stage,flow/report_stage.tcl)
+$(TOP_LOGS)/5_report_route.log: $(TOP_RESULTS)/5_route.odb $(call stamp,report_stage,flow/report_stage.tcl flow/spare_reach.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=5_report_route REPORT_STAGE=5_route
 
-$(TOP_LOGS)/6_report_final.log: $(TOP_RESULTS)/6_final.odb $(call stamp,report_stage,flow/report_stage.tcl)
+$(TOP_LOGS)/6_report_final.log: $(TOP_RESULTS)/6_final.odb $(call stamp,report_stage,flow/report_stage.tcl flow/spare_reach.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl RUN_LOG_NAME_STEM=6_report_final REPORT_STAGE=6_final
 
 # final DEF, GDS, netlist, parasitics and constraints of the top
@@ -253,7 +254,7 @@ $(TOP_FINAL_FILES) &: $(TOP_RESULTS)/6_final.odb
 
 top-place: $(TOP_BUILD)/attnpool_placed.def
 
-$(TOP_BUILD)/attnpool_placed.def: $(TOP_RESULTS)/3_place.odb $(call stamp,top_report_place,flow/report_place.tcl)
+$(TOP_BUILD)/attnpool_placed.def: $(TOP_RESULTS)/3_place.odb $(call stamp,top_report_place,flow/report_place.tcl flow/spare_reach.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place PLACED_DEF=$@
 
 # Sign-off's bump points come from the floorplan's grid script; the copy beside the configuration is committed.

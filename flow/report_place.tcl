@@ -84,6 +84,8 @@ puts [format "core %.1f um2, memories with halos and pin channels %.1f um2, free
 puts [format "standard cells %.1f um2 without taps (taps %.1f um2), utilization %.1f%%" \
   $cell_area $tap_area [expr {100.0 * $cell_area / ($core_area - $excluded)}]]
 
+source [file join [file dirname [file normalize [info script]]] spare_reach.tcl]
+
 # congestion at the first global route, on the layers and derating that the flow's router step uses
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose

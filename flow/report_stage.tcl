@@ -43,3 +43,5 @@ report_clock_min_period
 # cells
 report_design_area
 report_cell_usage > $reports/${stage}_cells.rpt
+
+source [file join [file dirname [file normalize [info script]]] spare_reach.tcl]

@@ -168,13 +168,14 @@ foreach {clock first last} $::env(SCAN_DOMAINS) {
   }
 }
 
-# buffers that drove only a scan input before the change drive nothing now
+# Buffers that drove only a scan input before the change drive nothing now. Held buffers stay: the spare
+# clusters' buffers drive nothing by design.
 set removed 0
 set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![is_buffer $inst]} {
+    if {![is_buffer $inst] || [$inst isDoNotTouch]} {
       continue
     }
     set net [output_net $inst]

@@ -38,7 +38,11 @@ export MEMORY_CHANNEL_WIDTH = 19.872
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/attnpool_slice/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/attnpool_slice/channel_straps.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/attnpool_slice/after_grid.tcl
+
+# spare clusters, placed after the grid on a grid of about this pitch, clear of the pin edges
+export SPARE_PITCH = 30
+export SPARE_EDGE_MARGIN = 5
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
