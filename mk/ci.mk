@@ -48,7 +48,8 @@ ci-top-early:
 check-floorplan:
 	python3 scripts/check_floorplan.py --level attnpool_slice --def $(CI_SLICE_DEF) --config flow/attnpool_slice/config.mk
 
-# The check must fail a floorplan with a turned memory, a port on the wrong edge and a forked chain.
+# The check must fail a floorplan with a turned memory, a port on the wrong edge, a forked chain and a spare
+# cluster without its buffer, with a driven output and too near the edge.
 check-floorplan-selftest:
 	@mkdir -p $(CI_OUT)
 	@if python3 scripts/check_floorplan.py --level attnpool_slice --def tests/cases/floorplan/slice_bad.def \
@@ -58,3 +59,5 @@ check-floorplan-selftest:
 	grep "FAIL memories/orientation: .*u_query.memory_low R90" $(CI_OUT)/floorplan_selftest.log
 	grep "FAIL pins/sides: .*q_valid on the south edge" $(CI_OUT)/floorplan_selftest.log
 	grep "FAIL scan/chains: chain 1: after 1 flops the chain reaches 2" $(CI_OUT)/floorplan_selftest.log
+	grep "FAIL spares/clusters: spare_0 has no buf; spare_0_dff0/QN drives spare_0_state" $(CI_OUT)/floorplan_selftest.log
+	grep "FAIL spares/edges: spare_0 1.08 um from the die's edge" $(CI_OUT)/floorplan_selftest.log

@@ -50,6 +50,15 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(S?DFF|SDF)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+
+# cells of one spare cluster by role
+SPARE_ROLES = {
+    "tiehi": "TIEHIx1", "tielo": "TIELOx1", "inv0": "INVx2", "inv1": "INVx2", "nand2": "NAND2x1", "nor2": "NOR2x1",
+    "and2": "AND2x2", "or2": "OR2x2", "aoi22": "AOI22x1", "xor2": "XOR2x1", "dff0": "DFFHQNx1", "dff1": "DFFHQNx1",
+    "buf": "BUFx2",
+}
+SPARE_TIES = {"tiehi": ("H", "one"), "tielo": ("L", "zero")}
 
 
 class Report:
@@ -545,11 +554,85 @@ def check_scan(report, target, design, macros, settings):
 
     if "unchained_flops" in target:
         flops = [name for name, part in design["components"].items() if FLOP.match(part["master"])]
+        spares = [name for name in flops if SPARE.match(name)]
+        flops = [name for name in flops if not SPARE.match(name)]
         loose = sorted(name for name in flops if name not in chained)
         plain = sorted(name for name in flops if not SCAN_FLOP.match(design["components"][name]["master"]))
         report.item("scan/coverage", len(loose) <= target["unchained_flops"] and not plain,
                     f"{len(flops)} flops, {len(plain)} without scan, {len(loose)} on no chain" +
-                    (f", such as {', '.join((plain or loose)[:3])}" if plain or loose else ""))
+                    (f", such as {', '.join((plain or loose)[:3])}" if plain or loose else "") +
+                    f"; {len(spares)} spare flops left off the chains")
+
+
+# spare clusters: complete, fixed, inputs on their own tie nets, outputs open, in one or two abutting rows,
+# clear of the die's edges
+def check_spares(report, design, macros, settings):
+    if "SPARE_PITCH" not in settings:
+        return
+    clusters = {}
+    for name, part in design["components"].items():
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(int(match[1]), {})[match[2]] = (name, part)
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            net_of[(instance, pin)] = net
+
+    faults = []
+    for index, cells in sorted(clusters.items()):
+        missing = sorted(set(SPARE_ROLES) - set(cells))
+        if missing:
+            faults.append(f"spare_{index} has no {', '.join(missing)}")
+        for role, (name, part) in sorted(cells.items()):
+            master = part["master"]
+            if role not in SPARE_ROLES or master != SPARE_ROLES[role] + "_ASAP7_75t_R":
+                faults.append(f"{name} is a {master}")
+                continue
+            if part["status"] != "FIXED":
+                faults.append(f"{name} is {part['status'] or 'unplaced'}, not fixed")
+            for pin, way in macros[master]["pins"].items():
+                net = net_of.get((name, pin))
+                if pin in ("VDD", "VSS"):
+                    continue
+                if role in SPARE_TIES and pin == SPARE_TIES[role][0]:
+                    wanted = f"spare_{index}_{SPARE_TIES[role][1]}"
+                    if net != wanted:
+                        faults.append(f"{name}/{pin} drives {net or 'no net'}, not {wanted}")
+                elif way == "INPUT" and net not in (f"spare_{index}_one", f"spare_{index}_zero"):
+                    faults.append(f"{name}/{pin} is on {net or 'no net'}, not on its cluster's tie nets")
+                elif way == "OUTPUT" and net:
+                    faults.append(f"{name}/{pin} drives {net}")
+        for suffix in ("one", "zero"):
+            strangers = [f"{instance}/{pin}" for instance, pin in design["nets"].get(f"spare_{index}_{suffix}", [])
+                         if not instance.startswith(f"spare_{index}_")]
+            if strangers:
+                faults.append(f"spare_{index}_{suffix} reaches {', '.join(strangers[:3])}")
+        placed = [(part["at"][1], part["at"][0], box_of(part, macros)) for _, part in cells.values()
+                  if part["at"] and part["master"] in macros]
+        rows = sorted({y for y, _, _ in placed})
+        if len(rows) > 2 or (len(rows) == 2 and abs(rows[1] - rows[0] - (placed[0][2][3] - placed[0][2][1])) > 0.001):
+            faults.append(f"spare_{index} stands in {len(rows)} rows, not in one or two adjacent ones")
+        for y in rows:
+            line = sorted((box for row_y, _, box in placed if row_y == y), key=lambda box: box[0])
+            if any(abs(right[0] - left[2]) > 0.001 for left, right in zip(line, line[1:])):
+                faults.append(f"spare_{index}: cells at y {y:.3f} do not abut")
+    count = sum(len(cells) for cells in clusters.values())
+    report.item("spares/clusters", bool(clusters) and not faults,
+                f"{len(clusters)} clusters, {count} cells, each complete, fixed, tied and open" if clusters and not faults
+                else "; ".join(faults[:5]) if faults else "no spare cluster")
+
+    margin = float(settings.get("SPARE_EDGE_MARGIN", "0"))
+    die = design["die"]
+    near = []
+    for index, cells in sorted(clusters.items()):
+        boxes = [box_of(part, macros) for _, part in cells.values() if part["at"] and part["master"] in macros]
+        if boxes:
+            gap = min(min(box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3]) for box in boxes)
+            if gap < margin - 0.001:
+                near.append(f"spare_{index} {gap:.2f} um from the die's edge")
+    report.item("spares/edges", not near, f"every cluster at least {margin:g} um inside the die's edges" if not near
+                else "; ".join(near[:5]))
 
 
 # hardened slices at the top: one row in the north half above the memories, slice 0 at the west
@@ -628,6 +711,7 @@ def main():
         check_pins(report, target, design, settings)
         check_layers(report, target, design, settings)
         check_scan(report, target, design, macros, settings)
+        check_spares(report, design, macros, settings)
     except (CannotCheck, OSError, KeyError, ValueError, IndexError) as error:
         report.item("run", False, f"the check could not run: {error}")
 

@@ -4,3 +4,5 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACE_HALO = 2 2
 export SCAN_DOMAINS = core_clk 0 19
+export SPARE_PITCH = 30
+export SPARE_EDGE_MARGIN = 5
