@@ -85,13 +85,36 @@ foreach inst [$spare_block getInsts] {
 }
 
 # Macros with their halos and every placement blockage, soft ones too, stay clear, and so does a margin
-# along the die's edges, where the pins are.
+# along every edge that carries pins: the die's, and each macro's where its pins lie (the slices' north and
+# south edges at the top, the memories' pin-channel sides).
 set halo [lmap value $::env(MACRO_PLACE_HALO) {expr {round($value * $dbu)}}]
 foreach inst [$spare_block getInsts] {
-  if {[[$inst getMaster] getType] == "BLOCK"} {
-    set box [$inst getBBox]
-    spare_take levels [expr {[$box xMin] - [lindex $halo 0]}] [expr {[$box yMin] - [lindex $halo 1]}] \
-      [expr {[$box xMax] + [lindex $halo 0]}] [expr {[$box yMax] + [lindex $halo 1]}]
+  if {[[$inst getMaster] getType] != "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - [lindex $halo 0]}]
+  set bottom [expr {[$box yMin] - [lindex $halo 1]}]
+  set right [expr {[$box xMax] + [lindex $halo 0]}]
+  set top [expr {[$box yMax] + [lindex $halo 1]}]
+  spare_take levels $left $bottom $right $top
+  set edges [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set gaps [list west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
+                   south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]]
+    dict set edges [lindex [lsort -integer -stride 2 -index 1 $gaps] 0] 1
+  }
+  foreach edge [dict keys $edges] {
+    switch $edge {
+      west { spare_take levels [expr {[$box xMin] - $margin}] $bottom [$box xMin] $top }
+      east { spare_take levels [$box xMax] $bottom [expr {[$box xMax] + $margin}] $top }
+      south { spare_take levels $left [expr {[$box yMin] - $margin}] $right [$box yMin] }
+      north { spare_take levels $left [$box yMax] $right [expr {[$box yMax] + $margin}] }
+    }
   }
 }
 foreach blockage [$spare_block getBlockages] {
