@@ -26,12 +26,13 @@ power-breakdown:
 POWER_CASE := tests/cases/power_breakdown
 POWER_SELFTEST := $(POWER_OUT)/selftest
 
-# The good case must add up. A truncated instance table, a total that the groups miss by 2% and a missing run
-# folder must each fail.
+# The good case must add up, with its spare flop and tie cell counted apart. A truncated instance table, a total
+# that the groups miss by 2% and a missing run folder must each fail.
 power-breakdown-selftest:
 	@mkdir -p $(POWER_SELFTEST)
 	python3 scripts/power_breakdown.py $(POWER_CASE)/good $(POWER_CASE)/limits.toml > $(POWER_SELFTEST)/good.rst
 	grep -q "power_mw 3.631, the groups add up to 3.631" $(POWER_SELFTEST)/good.rst
+	grep -A 1 -- "- spare cells$$" $(POWER_SELFTEST)/good.rst | grep -q -- "- 2$$"
 	@for case in truncated unbalanced missing; do \
 	  if python3 scripts/power_breakdown.py $(POWER_CASE)/$$case $(POWER_CASE)/limits.toml \
 	      > $(POWER_SELFTEST)/$$case.rst 2> $(POWER_SELFTEST)/$$case.log; then \

@@ -20,6 +20,7 @@ ADDED_KINDS = [
     ("Port buffers", re.compile(r"^(input|output)\d+$")),
 ]
 PHYSICAL_KINDS = [
+    ("Spare cells", re.compile(r"^spare_\d+_")),
     ("Tap and edge cells", re.compile(r"^(TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)")),
     ("Fill and decap cells", re.compile(r"^FILLER_")),
 ]

@@ -14,10 +14,11 @@ TOLERANCE = 0.001
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((?P<name>[^)"]+)\)" \{(?P<toggles>\S+) (?P<duty>\S+)\}$')
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
-# Each rule is (what it reads, pattern, group, label). Cell rules come first, so that a flop or a clock gate
-# that repair renamed still counts as one. The name patterns are the flow's own (buffer_census.tcl, the clock
+# Each rule is (what it reads, pattern, group, label). The spare clusters come first, so that their flops count
+# with them. Cell rules come next, so that a flop or a clock gate that repair renamed still counts as one. The name patterns are the flow's own (buffer_census.tcl, the clock
 # tree, clock_trim.tcl, slice_clocks.tcl, memory_clocks.tcl, the ECO rounds) and the synthesized names.
 RULES = [
+    ("name", r"(spare)_\d+_", "spare cells", None),
     ("cell", r"(ICG)", "clock gates", None),
     ("cell", r"(DFF|SDF|DHL|DLL|ASYNC_DFF)", "registers", None),
     ("cell", r"(FILLER|DECAP|TAPCELL)", "fill and tap", None),
@@ -33,7 +34,7 @@ RULES = [
 ]
 
 GROUPS = ["clock tree", "memory clock buffers", "clock gates", "registers", "combinational logic", "repair buffers",
-          "hold buffers", "port buffers", "fill and tap", "other"]
+          "hold buffers", "port buffers", "spare cells", "fill and tap", "other"]
 
 
 class CannotRun(Exception):
