@@ -43,11 +43,12 @@ export MEMORY_CHANNEL_WIDTH = 10.152
 export PDN_TCL = $(FLOW_DIR)/attnpool/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/attnpool/after_grid.tcl
 
-# Spare clusters, placed after the grid on a grid of about this pitch, clear of the pin edges. One more
-# stands in the strip under the east end of the memory row, among the register block's event counts.
+# Spare clusters, placed after the grid on a grid of about this pitch, clear of the pin edges. Three more
+# stand 20 um apart in the strip under the east end of the memory row, where the register block's event
+# counts land (x 460 to 520 um over the placements so far).
 export SPARE_PITCH = 40
 export SPARE_EDGE_MARGIN = 5
-export SPARE_EXTRA = 512 8
+export SPARE_EXTRA = 470 8 490 8 510 8
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/attnpool/regions.tcl
