@@ -136,13 +136,15 @@ a row of its own.
      - ``remap*``
    * - Port buffers
      - ``input*`` and ``output*``
+   * - Spare cells
+     - ``spare_*``
    * - Tap and edge cells
      - ``TAP_TAPCELL_ROW_*`` and ``PHY_EDGE_ROW_*``
    * - Fill and decap cells
      - ``FILLER_*``
 
-Placed cells are the synthesized logic and every cell that the layout adds to it. Taps, edge cells, fill, decap
-and the macros are listed below them but not counted. "Registers" counts flops, "Largest register array" names
+Placed cells are the synthesized logic and every cell that the layout adds to it. Spare cells, taps, edge cells,
+fill, decap and the macros are listed below them but not counted. "Registers" counts flops, "Largest register array" names
 the RTL register with the most flops in the unit, and "Inverters after registers" counts inverters whose input is
 a register output. The copies of a unit that the RTL generates more than once are counted together.
 
@@ -579,6 +581,92 @@ The channels between slices are 12 um wide, the specification's maximum. They ho
 and no bus needs them, because every slice pin faces a strip. Over the slices the top routes only on M7, which is
 vertical.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells in their base layout, so that a late functional fix can be made with
+metal alone. One slice layout serves all four placements, so each slice copy brings its own clusters. Every
+cluster holds the same thirteen RVT cells, chosen for the changes that a late fix usually needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Role
+     - Cell
+     - Inputs as placed
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - Drive the cluster's own nets ``spare_N_one`` and ``spare_N_zero``
+   * - ``inv0``, ``inv1``
+     - ``INVx2``
+     - 0
+   * - ``nand2``, ``and2``
+     - ``NAND2x1``, ``AND2x2``
+     - Both at 1
+   * - ``nor2``, ``or2``, ``xor2``
+     - ``NOR2x1``, ``OR2x2``, ``XOR2x1``
+     - Both at 0
+   * - ``aoi22``
+     - ``AOI22x1``
+     - ``A1`` and ``B1`` at 0, ``A2`` and ``B2`` at 1
+   * - ``dff0``, ``dff1``
+     - ``DFFHQNx1``
+     - ``D`` and ``CLK`` at 0
+   * - ``buf``
+     - ``BUFx2``
+     - 0
+
+The cells are named ``spare_N_ROLE`` with ``N`` the cluster's index, and every output is left open. Each gate's
+inputs sit at the value that lets the gate pass a single rewired input, so that a fix can use a NAND2 or an AND2
+as an inverter or a buffer by moving one pin, and the AOI22 as an inverter, a NAND2 or a NOR2 by moving one or
+two. A cluster takes two abutting rows, 3.02 um wide, and 1.53 um2.
+
+The clusters are placed with the floorplan, after the supply grid and the taps and before global placement, on
+a grid spread evenly over the core at about 30 um in the slice and 40 um at the top. Each grid point takes the
+nearest free place within half a step, on legal sites, clear of the macros and their halos, the placement
+blockages and the tap cells, and at least 5 um from every edge that carries pins: the die's edges, the
+slices' north and south edges and the memories' pin sides. A grid point with no such place within reach gets no
+cluster. The top has three more clusters 20 um apart in the strip under the east end of the memory row, where
+the register block's event counters stand. The cells are fixed and held against every later edit (dont-touch
+on the cells and their tie nets), so that placement works around them, and neither repair, the clock tree, the
+timing ECO nor fill changes or covers them. They are on no scan chain.
+
+.. list-table:: Spare cells in runs slice-25 and top-17
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Figure
+     - Slice
+     - Top
+     - Measured on
+   * - Clusters (cells)
+     - 20 (260)
+     - 75 (975)
+     - The floorplan
+   * - Area
+     - 30.6 um2
+     - 114.8 um2
+     - Cell area from the LEF
+   * - Share of the standard-cell area
+     - 0.39%
+     - 1.97%
+     - Sign-off's cell area of the level
+   * - Share of the leakage
+     - 0.14% of the standard cells'
+     - 1.57% of the standard cells'
+     - Sign-off's power run (typical corner); both are under 0.01% of each level's leakage with its macros
+   * - Farthest register from a cluster's centre
+     - 19.8 um
+     - 33.7 um
+     - The final layout; 99% of the registers lie within 18.5 um (slice) and 26.2 um (top)
+
+In the slice every register lies within 20 um of a cluster. At the top the farthest registers are history
+buffer registers in the memories' pin channels, which hold no cluster. Every event-count register of
+``u_ahb_regs`` lies within 9 um of one of the clusters ``spare_72`` and ``spare_73``. The slice's utilization as
+defined above is 55.1% at placement with its clusters (54.9% without them), against the planned 53% +- 3%; the
+clusters are added after the outline is sized, so they leave the outline as it was.
+
 Power
 -----
 
@@ -691,6 +779,11 @@ with the ECO in mind.
 - The base flow repairs setup with margin and keeps its SLVT share near 10%.
 - Logic regions stay below about 65% density after repair, so that cells can be resized in place and moved by
   at most 5 um.
+
+A functional fix after freeze uses the spare clusters of the base (see "Spare cells" under "Floorplan") and
+changes metal only. It finds the clusters by name and location in the routed database, moves the pins that it
+needs off the cluster's tie nets and wires them to the logic, and leaves every cell in place. The clusters are
+fixed and held in both revisions, so the timing ECO leaves them as they are.
 
 An ECO round is a script on the routed database. It may resize cells, swap Vt, add buffers and move cells by up
 to 5 um. It is proved equivalent to the frozen netlist, and it is counted per level, with at most 3% of
