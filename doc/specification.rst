@@ -663,9 +663,9 @@ timing ECO nor fill changes or covers them. They are on no scan chain.
 
 In the slice every register lies within 20 um of a cluster. At the top the farthest registers are history
 buffer registers in the memories' pin channels, which hold no cluster. Every event-count register of
-``u_ahb_regs`` lies within 9 um of one of the clusters ``spare_72`` and ``spare_73``. The slice's utilization as
-defined above is 55.1% at placement with its clusters (54.9% without them), against the planned 53% +- 3%; the
-clusters are added after the outline is sized, so they leave the outline as it was.
+``u_ahb_regs`` lies within 9 um of one of the clusters ``spare_11``, ``spare_72`` and ``spare_73``. The
+slice's utilization as defined above is 55.1% at placement with its clusters (54.9% without them), against
+the planned 53% +- 3%. The clusters are added after the outline is sized, so they leave the outline as it was.
 
 Power
 -----
