@@ -27,6 +27,7 @@ eco-counts-base:
 ECO_FIX_DEF ?= $(BUILD)/attnpool_fix/final/attnpool.def
 
 eco-counts-fix:
+	@mkdir -p $(ECO_COUNTS_OUT)
 	@$(call eco_counts,attnpool,$(ECO_TOP_DEF),$(ECO_FIX_DEF),$(ECO_COUNTS_OUT)/fix,$(BUILD)/attnpool_slice_eco/views/attnpool_slice.lef) \
 	  | tee $(ECO_COUNTS_OUT)/fix.log; [ $${PIPESTATUS[0]} -eq 0 ]
 	grep -q "touched  *0 " $(ECO_COUNTS_OUT)/fix.log
