@@ -70,8 +70,9 @@ def good(text, count):
 
 def bad(text):
     """Turns the first two-input XOR gate into an XNOR of the same drive and Vt."""
+    # A spare's output is open, so a changed spare would be invisible to the proof.
     for cell in INSTANCE.finditer(text):
-        if cell["master"].startswith("XOR2x"):
+        if cell["master"].startswith("XOR2x") and not cell["name"].strip().startswith("spare_"):
             other = "XNOR2" + cell["master"][4:]
             return (text[:cell.start()] + " " + other + text[cell.start() + 1 + len(cell["master"]):],
                     f"{cell['name'].strip()}: {cell['master']} made {other}")
