@@ -16,7 +16,7 @@ attnpool,setup_slack_ns,0.043882
 attnpool,sweep_cycles_at_16_lanes,1024
 attnpool,synth_cells,21540
 attnpool,timed_endpoints,49834
-attnpool,wire_length_um,1.11065e+06
+attnpool,wire_length_um,1.06612e+06
 attnpool_eco,bench_sweep_cycles,2048
 attnpool_eco,bench_value_lanes,8
 attnpool_eco,bench_workload_end_ns,23644
@@ -34,7 +34,7 @@ attnpool_eco,setup_slack_ns,0.026837
 attnpool_eco,sweep_cycles_at_16_lanes,1024
 attnpool_eco,synth_cells,21540
 attnpool_eco,timed_endpoints,49834
-attnpool_eco,wire_length_um,1.11065e+06
+attnpool_eco,wire_length_um,1.06612e+06
 attnpool_slice,bench_sweep_cycles,2048
 attnpool_slice,bench_value_lanes,8
 attnpool_slice,bench_workload_end_ns,23644
