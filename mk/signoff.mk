@@ -5,7 +5,7 @@
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 4
 # steps of make signoff that run side by side; each sign-off run takes SIGNOFF_JOBS cores, and a top's run
-# about 11 GB
+# up to 14 GB
 SIGNOFF_PARALLEL ?= 4
 # --record writes each run's figures to runs/signoff.csv, --release applies the release bars; the command takes
 # the two in runs of their own
@@ -42,7 +42,9 @@ signoff: layout
 
 signoff-step-signoff-top: signoff-step-signoff-slice
 signoff-step-signoff-top-eco: signoff-step-signoff-slice-eco
-signoff-step-signoff-fix: signoff-step-signoff-slice-eco
+# A top's run takes up to 14 GB, so no more than two run at once on a 47 GB machine: the fix's run waits for
+# the ECO top's.
+signoff-step-signoff-fix: signoff-step-signoff-slice-eco signoff-step-signoff-top-eco
 
 # checks that share an output folder, one after the other
 signoff-step-flat-timing-eco: signoff-step-flat-timing
