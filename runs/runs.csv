@@ -83,3 +83,12 @@ slice-24 release 1.1 base; as slice-23 (commit 68089eb),final GDS,27.7,0,11.4,29
 top-16 release 1.1 base; four more clock gates; slices' clock pins fed after the tree; scan reorder and memory clocks mended (commit 68089eb),final GDS,46.0,0,13.6,,0,5906
 slice-eco-4 threshold swaps on 183 cells at 1250 ps; as slice-eco-3,final GDS,19.9,0,11.4,290,0,7785
 top-eco-4 views of slice-eco-4; no edit at 1250 ps,final GDS,30.3,0,13.6,,0,5906
+slice-25 release 1.1 base with 20 spare clusters; as slice-24 (commit 4d6acf5),final GDS,56.6,0,10.8,362,0,7786
+top-17a resynthesized netlist without spares; tree built (trial),placement,2.7,0,-7.6,680,,
+top-17b release 1.1 netlist with the spares of top-17; tree built (trial),placement,96.5,0,-5.4,176,,
+top-17c spares clear of halos only and one extra cluster (trial),final GDS,46.7,0,14.9,,0,
+top-17d as top-17c with three extra clusters; sign-off latency 596.8 ps (trial),final GDS,46.2,0,9.8,,0,6038
+slice-eco-5 threshold swaps on 82 cells at 1250 ps; as slice-eco-4 on slice-25,final GDS,25.9,0,10.8,362,0,7786
+top-17 release 1.1 base with 75 spare clusters clear of pin edges; as top-16 (commit 4d6acf5),final GDS,59.8,0,10.9,,0,5820
+top-eco-5 views of slice-eco-5; no edit at 1250 ps; sign-off by part,final GDS,42.8,0,10.9,,0,5820
+fix-1 status fix on metal only: 7 spares and 31 gate pins rewired on top-eco-5 (commit c56f9b8),final GDS,45.0,0,11.0,,0,5820
