@@ -90,5 +90,5 @@ top-17c spares clear of halos only and one extra cluster (trial),final GDS,46.7,
 top-17d as top-17c with three extra clusters; sign-off latency 596.8 ps (trial),final GDS,46.2,0,9.8,,0,6038
 slice-eco-5 threshold swaps on 82 cells at 1250 ps; as slice-eco-4 on slice-25,final GDS,25.9,0,10.8,362,0,7786
 top-17 release 1.1 base with 75 spare clusters clear of pin edges; as top-16 (commit 4d6acf5),final GDS,59.8,0,10.9,,0,5820
-top-eco-5 views of slice-eco-5; no edit at 1250 ps; sign-off by part,final GDS,42.8,0,10.9,,0,5820
+top-eco-5 views of slice-eco-5; no edit at 1250 ps (commit c56f9b8),final GDS,42.8,0,10.9,,0,5820
 fix-1 status fix on metal only: 7 spares and 31 gate pins rewired on top-eco-5 (commit c56f9b8),final GDS,45.0,0,11.0,,0,5820

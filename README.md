@@ -5,30 +5,39 @@ every candidate query it computes a softmax-weighted sum of a user's behaviour h
 bags and returns one BF16 vector of 64 dimensions per bag. It is implemented in ASAP7 as a top level,
 `attnpool`, with 16 history memories, and a slice partition, `attnpool_slice`, hardened once and placed
 four times, each slice with four memories of its own. The base revision runs at 770 MHz, and a timing ECO on
-the routed base raises it to 800 MHz.
+the routed base raises it to 800 MHz. A third revision, `attnpool_fix`, is the 800 MHz revision with a
+functional fix of the status counts made on metal layers only, with spare cells that both levels carry in their
+base layout.
 
 ![Routed top level, run top-16 of release 1.1: four slices in the north row and the sixteen history memories in the south row, with the routing up to M4. The buses on M5 to M7, which cover the memory row, are not drawn.](doc/images/attnpool_routed.png)
 
 ## Releases
 
-**Release 1.1** (this version) lowers the power of both revisions and mends the top's clock tree. Each
-memory's clock is gated by its select, the pipeline registers of the key and value paths are gated by their
-stages' valid flags, and four groups of the top's registers that load seldom are gated by their load enables.
-The memories' clocks are fed from beside their taps, the slices' clock pins are fed from the top's register
-tree after it is built, the top's tree is built with a skew bound and its early gated branches are trimmed
-after global route, the top's estimates follow the extraction rules from the tree on, its scan chains follow
-the clock leaves, port buffers are of the kit's buffer family, and the slice's inputs count hold from 24 ps.
-A clean checkout of commit `68089eb` rebuilt all four layouts with `make signoff SIGNOFF_FLAGS=--record` in 99
-minutes, and 24 of its 25 steps passed: SIGNOFF PASS on `attnpool_slice`, `attnpool` and
-`attnpool_slice_eco`, and every project check of both revisions (run record "Release 1.1: sign-off of both
-revisions from a clean checkout"). The top met 800 MHz without any change, so its ECO revision is the base
-layout, and the sign-off command's frozen check stops on a revision equal to its frozen start: `attnpool_eco`
-passes its other 29 checks and gives SIGNOFF OPEN on that one item, a `tool:` row in `signoff/pending`, with the
-project's ECO counts and ECO equivalence checks standing in. With `--release` from that clone,
-`attnpool_slice`, `attnpool_slice_eco` and `attnpool` give SIGNOFF PASS (29, 30 and 30 checks); `attnpool_eco` was not run
-so, since the release bars allow nothing open. One target stays open in `signoff/pending` with its figure: the
-top's placed cells (1.86 times synthesis). The second release run (commit `3d4548e`) and the first (`bdb5245`)
-are described in the same run record.
+**Release 1.2** (this version) adds spare cells to the base layout of both levels and makes the first
+metal-only fix with them. Every level carries clusters of thirteen cells (two-input gates of both polarities,
+inverters, an AOI22, an XOR, two flops and a buffer) on a grid of about 30 um in the slice and 40 um at the
+top, tied by their own tie cells and held against every later edit (*Specification*, section "Spare cells").
+Both levels were closed again at 770 MHz with them, and the 800 MHz timing ECO was redone on the new base. The
+fix mends a defect of the status counts found by reading release 1.1's RTL: an `ERROR` event or a completed
+candidate within about 15 core cycles before a core reset alone was lost (*Specification*, section "Status
+fix"). The fixed RTL keeps the core's event counts through a core reset alone. It is a patch in `eco/` that make
+applies to a copy, so the 770 MHz base and the 800 MHz timing ECO keep release 1.1's RTL and the defect, which
+is listed below as known. The fix goes into the 800 MHz revision only, as `attnpool_fix`: a scripted round on
+`attnpool_eco`'s routed database rewires seven spare cells and 31 gate pins, with no cell added, moved or
+resized, and changes wiring on M1 to M6 and vias V1 to V5 alone (run record "800 MHz revision: the status fix
+on metal layers"). A clean checkout of commit `c56f9b8` was signed off with `make signoff
+SIGNOFF_FLAGS=--record` and `--release` runs from the same clone (run record "Release 1.2: sign-off of the three
+revisions from a clean checkout"). SIGNOFF PASS on `attnpool_slice`, `attnpool_slice_eco` and `attnpool_fix`
+in their own runs, and SIGNOFF PASS with `--release` on `attnpool_slice` (29 checks), `attnpool_slice_eco`
+(30), `attnpool` (30) and `attnpool_fix` (31). `attnpool_eco` gives SIGNOFF OPEN with 30 checks passed, open on its frozen
+check alone, the accepted `tool:` row. Every project check of the three revisions passed. In `make signoff`
+the base and ECO tops' own runs were stopped by the out-of-memory killer when three top runs shared the
+machine; both were run again in the same clone, the base top's with `--release`.
+
+**Release 1.1** is commit `b7bbc5f`, with its figures from the clean-checkout run of `68089eb`. It lowered the
+power of both revisions and mended the top's clock tree (run record "Release 1.1: sign-off of both revisions
+from a clean checkout"). SIGNOFF PASS on `attnpool_slice`, `attnpool` and `attnpool_slice_eco`, and `attnpool_eco`
+open on its frozen check alone, a `tool:` row.
 
 **Release 1.0** is commit `06c03ee`, with its figures from the clean-checkout runs of `33b1d45` (base) and
 `d1f7f9b` (ECO). `make signoff` at that commit rebuilds it.
@@ -38,35 +47,40 @@ are described in the same run record.
 The table gives the specification's and the release's targets against the sign-off figures of each
 release's clean-checkout run. Release 1.0's figures are from runs slice-21 and top-13 (commit `33b1d45`) and
 slice-eco-1 and top-eco-1 (`d1f7f9b`); release 1.1's from runs slice-24, top-16, slice-eco-4 and top-eco-4
-(commit `68089eb`, run record "Release 1.1: sign-off of both revisions from a clean checkout"). Power is that
-of the locked workload. `runs/signoff.csv` holds the sign-off command's figures of the 1.1 runs.
+(commit `68089eb`, run record "Release 1.1: sign-off of both revisions from a clean checkout"); release 1.2's
+from runs slice-25, top-17, slice-eco-5, top-eco-5 and fix-1 (commit `c56f9b8`, run record "Release 1.2:
+sign-off of the three revisions from a clean checkout"), given as base / ECO / fixed where they differ. Power
+is that of the locked workload. `runs/signoff.csv` holds the sign-off command's figures of the 1.2 runs, and
+`runs/signoff_runs.csv` each run's commit, flags, verdict and time.
 
-| Figure | Target | Release 1.0, base / ECO | Release 1.1, base / ECO |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS on all four configurations | PASS on three; `attnpool_eco` open on its frozen check alone (`tool:` row) |
-| Power, slice | 1.1: at most 25.0 / 25.7 mW | 29.43 / 30.24 mW | 20.33 / 20.79 mW |
-| Power, block (four slices and the top) | 1.1: at most 173.9 / 178.1 mW | 204.63 / 209.56 mW | 137.19 / 139.54 mW |
-| Power of the slice's own standard cells | 1.1: at most 11.28 / 11.71 mW | 12.53 / 13.01 mW | 10.86 / 11.28 mW |
-| Power of the top's own standard cells | 1.1: at most 10.06 / 10.44 mW | 11.18 / 11.60 mW | 9.90 / 10.28 mW |
-| Core clock, slice | 1298.7 ps, 1250 ps; slow and fast corners, both modes | setup +57.9 / +27.0 ps, hold +10.5 / +10.5 ps | setup +38.8 / +26.2 ps, hold +11.2 / +11.2 ps |
-| Core clock, top (slices by their views) | same; 1.1: hold at least +5 ps | setup +57.7 / +40.6 ps, hold +1.9 / +1.9 ps | setup +43.9 / +26.8 ps, hold +13.6 / +13.6 ps; port skew 27.3 ps |
-| Register skew and latency, slow corner | 1.1: top skew at most 80 ps and latency at most 1.0's; slice skew at most 60 ps | top 194 ps, 595 ps; slice 60 ps, 428 ps | top 57.1 ps, 577 ps; slice 24.5 ps, 322 ps |
-| Flat timing across both levels | no negative slack, every mode and corner | func: setup +47.6 / +20.1 ps, hold +6.1 / +8.0 ps | func: setup +27.7 / +16.7 ps, hold +11.4 / +11.4 ps; shift: hold +11.4 ps |
-| Top placed cells | 1.1: at most 1.5 times synthesis | 41,792 for 21,635 (1.93) | 40,106 for 21,540 (1.86), open |
-| Slice hold buffers | under 2,000 | 2,235, open | 1,523 |
-| Port buffers | 1.1: the kit's buffer family, sized for the load | `HB1xp67` delay cells | `BUFx2` on every port, since each drives at most four pins (the rule takes `BUFx3` to `BUFx6f` for more): slice 512, top 1,044 |
-| ECO changes | at most 3% of instances per level, moves of at most 5 um | slice 37 (0.08%), top 1 (one delay cell); 0 um | slice 183 (0.40%) threshold swaps, top none; 0 um |
-| SLVT share | at most 25% per level | slice 3.8%, top 2.6% (ECO) | slice 4.75% / 4.96%, top 1.52% / 1.52% |
-| Static IR drop | slice 0.8%, top 1.7% | slice 0.381% / 0.396%, top 0.757% / 0.780% | slice 0.295% / 0.307%, top 0.561% / 0.577% |
-| Throughput, scaled to 16 lanes | at most 1,050 cycles per 256-row sweep | 1,024 (2,048 at 8 lanes) | same |
-| Slice cells | planned 28,000, ceiling 56,000 | 38,449 synthesized, 46,206 placed | 38,382 synthesized, 45,555 placed |
-| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; slice 28/30 and 18/20, top 27/30 and 20/20 | 100% and 100%; slice 28/30 and 18/20, top 26/30 and 20/20 |
-| Scan | chains of at most about 800 flops, one domain each | shift simulation passes on all 94 chains | same chains; passes on all 94 in both revisions |
-| DRC, LVS, router | clean | 0 router violations, LVS pass, DRC clean on the drawn windows | same |
-| Top outline | about 1.5:1; die area goals 23,050 and 183,300 um2 | top 537.03 x 341.28 um (1.574:1); slice 23,042 um2 | unchanged |
+| Figure | Target | Release 1.0, base / ECO | Release 1.1, base / ECO | Release 1.2, base / ECO / fixed |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level | PASS on all four configurations | PASS on three; `attnpool_eco` open on its frozen check alone (`tool:` row) | PASS on four, each also with `--release`; `attnpool_eco` open on its frozen check alone (`tool:` row) |
+| Power, slice | 1.2: at most 3% above 1.1, 20.94 / 21.41 mW | 29.43 / 30.24 mW | 20.33 / 20.79 mW | 20.18 / 20.63 mW |
+| Power, block (four slices and the top) | 1.2: at most 141.31 / 143.73 mW | 204.63 / 209.56 mW | 137.19 / 139.54 mW | 136.64 / 138.96 / 138.97 mW |
+| Power of the slice's own standard cells | 1.1: at most 11.28 / 11.71 mW | 12.53 / 13.01 mW | 10.86 / 11.28 mW | 10.71 / 11.12 mW |
+| Power of the top's own standard cells | 1.1: at most 10.06 / 10.44 mW | 11.18 / 11.60 mW | 9.90 / 10.28 mW | 9.93 / 10.31 / 10.31 mW |
+| Core clock, slice | 1298.7 ps, 1250 ps; slow and fast corners, both modes | setup +57.9 / +27.0 ps, hold +10.5 / +10.5 ps | setup +38.8 / +26.2 ps, hold +11.2 / +11.2 ps | setup +56.6 / +25.9 ps, hold +10.8 / +10.8 ps |
+| Core clock, top (slices by their views) | same; hold at least +5 ps | setup +57.7 / +40.6 ps, hold +1.9 / +1.9 ps | setup +43.9 / +26.8 ps, hold +13.6 / +13.6 ps; port skew 27.3 ps | setup +59.8 / +42.8 / +45.0 ps, hold +10.9 / +10.9 / +11.0 ps; port skew 37.4 ps |
+| Register skew and latency, slow corner | top skew at most 80 ps and latency at most 1.0's (595 ps); slice skew at most 60 ps | top 194 ps, 595 ps; slice 60 ps, 428 ps | top 57.1 ps, 577 ps; slice 24.5 ps, 322 ps | top 67.7 ps, 548.6 ps; slice 21.4 ps, 325 ps |
+| Flat timing across both levels | no negative slack, every mode and corner | func: setup +47.6 / +20.1 ps, hold +6.1 / +8.0 ps | func: setup +27.7 / +16.7 ps, hold +11.4 / +11.4 ps; shift: hold +11.4 ps | func: setup +46.5 / +20.1 / +20.1 ps, hold +11.1 ps in each; shift: hold +11.1 ps |
+| Top placed cells | 1.1: at most 1.5 times synthesis | 41,792 for 21,635 (1.93) | 40,106 for 21,540 (1.86), open | 37,304 for 21,537 (1.73), open; 975 spare cells apart |
+| Spare cells | 1.2: clusters by a stated plan in both levels | none | none | slice 20 clusters (260 cells, 0.39% of the cell area), top 75 (975 cells, 1.97%) |
+| Slice hold buffers | under 2,000 | 2,235, open | 1,523 | 1,540 |
+| Port buffers | 1.1: the kit's buffer family, sized for the load | `HB1xp67` delay cells | `BUFx2` on every port, since each drives at most four pins (the rule takes `BUFx3` to `BUFx6f` for more): slice 512, top 1,044 | `BUFx2`: slice 504, top 1,024 |
+| ECO changes | at most 3% of instances per level, moves of at most 5 um | slice 37 (0.08%), top 1 (one delay cell); 0 um | slice 183 (0.40%) threshold swaps, top none; 0 um | slice 82 (0.18%) threshold swaps, top none; 0 um |
+| Metal-only fix | 1.2: no cell added, removed, moved or resized; fill, taps, M8 and M9 unchanged | none | none | 0 cells changed, 7 spares and 31 gate pins rewired, 18 nets rerouted on M1 to M6 and V1 to V5 |
+| SLVT share | at most 25% per level | slice 3.8%, top 2.6% (ECO) | slice 4.75% / 4.96%, top 1.52% / 1.52% | slice 4.53% / 4.61%, top 0.83% in all three |
+| Static IR drop | slice 0.8%, top 1.7% | slice 0.381% / 0.396%, top 0.757% / 0.780% | slice 0.295% / 0.307%, top 0.561% / 0.577% | slice 0.326% / 0.338%, top 0.547% / 0.562% / 0.562% |
+| Throughput, scaled to 16 lanes | at most 1,050 cycles per 256-row sweep | 1,024 (2,048 at 8 lanes) | same | same |
+| Slice cells | planned 28,000, ceiling 56,000 | 38,449 synthesized, 46,206 placed | 38,382 synthesized, 45,555 placed | 38,382 synthesized, 45,344 placed and 260 spare |
+| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% and 100%; slice 28/30 and 18/20, top 27/30 and 20/20 | 100% and 100%; slice 28/30 and 18/20, top 26/30 and 20/20 | 100% and 100%; slice 28/30 and 18/20, top 26/30 and 20/20, fixed top 26/30 and 19/20 |
+| Scan | chains of at most about 800 flops, one domain each | shift simulation passes on all 94 chains | same chains; passes on all 94 in both revisions | same chains, spares on none; passes on all 94 in the three revisions |
+| DRC, LVS, router | clean | 0 router violations, LVS pass, DRC clean on the drawn windows | same | same in the three revisions |
+| Top outline | about 1.5:1; die area goals 23,050 and 183,300 um2 | top 537.03 x 341.28 um (1.574:1); slice 23,042 um2 | unchanged | unchanged |
 
 The own standard cells are a level's power less its memories and slices. The 1.1 targets are release 1.0's
-figures less 15% for power and less 10% for the own cells. Timing through the memories, their power and the
+figures less 15% for power and less 10% for the own cells, and the 1.2 power targets are 1.1's figures plus 3%. Timing through the memories, their power and the
 drop rest on typical-only memory views and are estimates, and most of the power saved by the memory clock
 gates rests on those views charging an unselected memory's clock on every edge (run record "Release 1.0:
 power by group of cells", section "Gating the memory clocks").
@@ -87,66 +101,68 @@ Outlines, frozen with the RTL and unchanged since release 1.0:
   and the four-state reset check. `fdf38b2` takes four of the five groups of `8763b06`, which `3d4548e` had taken
   back because the top's tree came out late and skewed with it; the slice clock feed of `ffb8017` mends that
   (run record "Release 1.1: the top's latency, the slices' clock pins and gated registers").
-- Base layout: commit `68089eb` builds release 1.1's base (runs slice-24 and top-16), from which the ECO
-  rounds in `eco/` start; `84c8738` did so for release 1.0. Pins, pin order, outline, macros and their
-  places, the supply grid and the bump points are those of release 1.0.
+- Release 1.2 leaves the RTL of the 770 MHz base and the 800 MHz timing ECO as it was in release 1.1. The
+  fixed revision's RTL is release 1.1's with the patch `eco/status_across_core_reset.patch` applied to a copy
+  of the register block (`make fix-rtl`), so the difference reads in one place.
+- Base layout: commit `c56f9b8` builds release 1.2's base with its spare cells (runs slice-25 and top-17),
+  from which the ECO rounds in `eco/` start, and the fix's round on the ECO top; `68089eb` did so for release
+  1.1 and `84c8738` for release 1.0. Pins, pin order, outline, macros and their places, the supply grid and the
+  bump points are those of release 1.0.
 
 ## Status
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- Power: the slice draws 20.33 mW at 770 MHz against 29.43 mW, and the block 137.19 mW against 204.63 mW
-  (139.54 against 209.56 mW at 800 MHz). The top's own cells draw 9.90 and 10.28 mW against targets of 10.06
-  and 10.44 mW (pending row closed). The power breakdown of the 1.0 runs, the three largest items that no
-  timing or function needs, and the saving of each lever are in the run records "Release 1.0: power by group
-  of cells", "Release 1.1: power, buffers and the top's clock tree", "Release 1.1: the top's buffers and
-  clock again" and "Release 1.1: the top's latency, the slices' clock pins and gated registers".
-- The top's clock tree: the causes of release 1.0's 194 ps skew (memory clock buffers on weak trunk nets,
-  early gated branches) and of the flow's disagreement with sign-off on hold (the router's extraction reads
-  14% more capacitance) are in the run record "Top: clock skew and flow timing against sign-off".
-  The top's register skew fell from 194 to 57.1 ps and its mean latency from 595 to 577 ps; its worst hold
-  slack at sign-off is +13.6 ps in both revisions, against +1.9 ps. Early gated branches get a delay cell
-  after global route, and the slices' clock pins, whose insertion delay had set the latency of the whole tree,
-  are fed from the register tree after it is built.
-- Slice hold buffers: 1,523, under the target of 2,000 (pending row closed).
-- Port buffers: `BUFx2`, sized by fanout after placement and held; the ECO rounds may change their
-  threshold voltage.
-- The top's hold buffers: 7,009, from 9,251 in the first release run, since its estimates follow the
-  extraction rules from the tree on and its scan chains follow the clock leaves (4,403 before the slice clock
-  feed; see the pending row on placed cells).
-- Flow timing against sign-off at the top: the flow's final report reads setup 2.1 ps above sign-off and hold
-  equal to it in run top-16 (the release's aim: within 3 ps).
-- Two faults of the flow found with sign-off's equivalence check and mended: the scan reorder could hand a
-  flop's functional loads to another flop (`5fc9c01`; release layouts before it were equivalent), and the
-  memory clock step took a slice's clock feed for a register leaf (`68089eb`).
-- The project's own checks of both revisions, each with its self-test, in `make signoff`.
-- Hand-off views of both revisions (`make handoff`), with release 1.1's figures in the integration notes.
+- Spare cells in the base of both levels, placed with the floorplan before global placement and held through
+  every later stage: 20 clusters in the slice and 75 at the top, 13 cells each, on no scan chain, counted
+  apart in the cell table and the power breakdown (*Specification*, section "Spare cells"; run record "Spare
+  cells in the base of both levels"). Every slice register lies within 19.8 um of a cluster, and every event-count register
+  of the register block within 9 um. The slice's utilization is 55.1% at placement with them (54.9% without).
+- Both levels closed again at 770 MHz with the spares, and the timing ECO redone on the new base at 800 MHz.
+  Sign-off reads setup +56.6 ps and hold +10.8 ps in the slice at 1298.7 ps (+25.9 and +10.8 ps at 1250 ps), and
+  +59.8 and +10.9 ps at the top, with a register skew of 67.7 ps and a latency of 548.6 ps. The slice draws
+  20.18 / 20.63 mW and the block 136.64 mW at 770 MHz and 138.97 mW in the fixed revision at 800 MHz, all
+  within release 1.1's power.
+- The status defect: a bench case (`test=status_before_core_reset`) that fails on release 1.1's RTL, the fix as
+  an RTL patch with cases for power-up, a core reset alone, a fabric reset alone and both together, and the fix
+  made on metal only in `attnpool_fix` (run records "Release 1.1: events lost to a core reset just after them"
+  and "800 MHz revision: the status fix on metal layers").
+- The value-side unit bench builds the value side and the slice once at 16 lanes and once at 8 and runs each
+  width's cases on the build of that width. In the run of commit `e2f592b` it passed all 14 of its cases and
+  caught all 6 of its bad inputs. The cause of the old failures was the bench's own build, which came out at 8
+  lanes both times.
 
 Open, listed with its figure and cause in `signoff/pending`:
 
-- Top placed cells: 40,106 for 21,540 synthesized (1.86 times, target at most 1.5; 1.76 times in the second
-  release run, before the gating and the slice clock feed). Setup buffers from timing-driven placement (9,510)
-  on the nets across the 537 um die and hold buffers (7,009) make up most of it; the attempts are in the run
-  records "Release 1.1: the top's buffers and clock again" and "Release 1.1: the top's latency, the slices'
-  clock pins and gated registers".
-- `attnpool_eco`'s frozen check: the top met 800 MHz without any change (+26.8 ps of setup at 1250 ps), and the
-  sign-off command stops on a revision whose layout is its frozen start, also in version 1.6d of the command.
-  This is a `tool:` row; the ECO counts (0 touched, 0 um moved) and the ECO equivalence check stand in.
+- Top placed cells: 37,304 for 21,537 synthesized in run top-17 (1.73 times, target at most 1.5; 1.86 times
+  in release 1.1), with the spare cells counted apart. Repair buffers from timing-driven placement and repair
+  (8,967) on the nets across the 537 um die and hold buffers (5,266) make up most of it; the attempts are in
+  the run records "Release 1.1: the top's buffers and clock again" and "Release 1.1: the top's latency, the
+  slices' clock pins and gated registers".
+- `attnpool_eco`'s frozen check: the top met 800 MHz without any change again (+50.7 ps of setup at 1250 ps by
+  the round's own timing), and the sign-off command stops on a revision whose layout is its frozen start. This
+  is a `tool:` row, accepted as written for as long as the top needs no edit; the ECO counts (0 touched, 0 um
+  moved) and the ECO equivalence check stand in.
+
+Known defect: in the 770 MHz revision (`attnpool`) and in the 800 MHz timing ECO (`attnpool_eco`), an `ERROR`
+event or a completed candidate within about 15 core cycles before a core reset alone can be lost. The bench's
+runs `test=status_before_core_reset` and `test=window_core_reset` show it and are left out of those revisions'
+sign-off runs. Only `attnpool_fix` carries the fix (integration notes, section "Release 1.2").
 
 Known limits of what was run: the sign-off command's DRC checks a drawn sample of each level's windows (20%)
 and does not judge the rules that the kit's stock blocks break too; the memories have typical-only views, so
 timing through them, their power and the drop are estimates; ASAP7 has one extraction rules file, so the
 SPEF of each corner holds the same parasitics. No glitch-noise (crosstalk) analysis runs on either level,
 and the router's own crosstalk buffering is on in the slice and off at the top (integration notes, section
-"Crosstalk noise"). Sign-off's comparison of the slice's RTL with its netlist leaves 543 of 33,973 compare
-points, all multiplier products or their sums, to 20,000 random cycles in release 1.1 (511 of 33,968 in
-1.0); the top's is a full proof. Our own proof covers those points at the slice's outputs and memory pins, but
-not register by register and not from an independent reading of the RTL (*Verification*, section "RTL
-against netlist"). The flow times its repairs on the router's extraction, which reads more capacitance than
-sign-off's, so margins in the flow (12 ps of hold and 20 ps of setup at the top) stand in for timing on
-sign-off's extraction. At the top the flow's final report reads setup 2.1 ps above sign-off and hold equal to
-it in run top-16. The key-side unit bench passes; the value-side unit bench (`tests/unit/slice_value`)
-fails its eight 16-lane cases, as it did at release 1.0, because the design is built at 8 lanes.
+"Crosstalk noise"). Sign-off's comparison of the slice's RTL with its netlist leaves the multiplier products
+and their sums to 20,000 random cycles; the top's is a full proof. Our own proof covers those points at the
+slice's outputs and memory pins, but not register by register and not from an independent reading of the RTL
+(*Verification*, section "RTL against netlist"). The flow times its repairs on the router's extraction, which
+reads more capacitance than sign-off's, so margins in the flow (12 ps of hold and 20 ps of setup at the top)
+stand in for timing on sign-off's extraction. Two mutants of the fixed register block survive, because the
+fabric takes a new base whenever the counts are cleared (*Verification*, section "Faults the runs cannot
+show"). The slice's abstract LEF is byte for byte release 1.1's, and the top's is the same in the three
+revisions, but it was not compared with release 1.1's, whose build is no longer on the machine.
 
 ## Layout of the repository
 
@@ -158,10 +174,10 @@ fails its eight 16-lane cases, as it did at release 1.0, because the design is b
 | `tests/` | Unit benches, the model cross-check, and the cases of the project's checks |
 | `constraints/` | SDC by level, mode (`func`, `shift`) and revision |
 | `flow/` | Layout settings by stage and Tcl hooks: floorplan, memories, pins, power grid and bump points, scan, clock tree, reports, hand-off views |
-| `eco/` | The timing ECO's rounds, scripts on each level's routed database |
+| `eco/` | The timing ECO's rounds, scripts on each level's routed database, and the status fix: its RTL patch and its metal-only round on the ECO top |
 | `scripts/`, `mk/` | The project's checks (floorplan, targets, scan shift, ECO counts) and the make fragments for CI, sign-off, the ECO, hand-off and the checks |
 | `tools/` | Commands and scripts of the team's synthesis, layout, simulation and equivalence tools |
-| `designs/`, `signoff/` | Design descriptions and sign-off configurations of both revisions, with the locked limits and the pending list |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations of the three revisions, with the locked limits and the pending list |
 | `doc/` | Specification, interface, verification plan, design review and integration notes |
 | `runs/` | Run table and run records |
 
@@ -174,32 +190,40 @@ layout, simulation and equivalence tools that `tools/README.rst` lists with thei
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and mutant checks on both
-levels, the four-state reset check, the slice flow through global placement with an equivalence proof of its
-netlist, the early constraint checks of both levels, the floorplan check and the self-tests of the floorplan,
-reset and target checks. From a clean clone of `8a68ab5` with an empty home and build folder, `.ci/run` passed
-its 12 steps in 17 minutes.
+levels, its lock, design and bench checks on the fixed revision's RTL, the four-state reset check of the RTL of
+both revisions, the slice flow through global placement with an equivalence proof of its netlist, the early
+constraint checks of both levels, the floorplan check and the self-tests of the floorplan, reset and target
+checks. From a clean clone of `bfd5569` with an empty home and build folder, `.ci/run` passed its 14 steps in
+22 minutes, while sign-off runs shared the machine; later commits change only documents, records and the order
+of `make signoff`'s steps.
 
 `make layout` builds every layout from the committed files: the slice to GDS and its views, the top to GDS,
-then the ECO rounds on both (`make slice-eco`, `make slice-eco-views`, `make top-eco`). `make signoff` builds
-them, then runs the sign-off command's whole run on `attnpool_slice`, `attnpool`, `attnpool_slice_eco` and
-`attnpool_eco` and the project's checks of both revisions, four steps at a time (`SIGNOFF_PARALLEL`), each
-top's run after its slice's. Each step leaves its log and verdict in `build/signoff_steps`.
-`SIGNOFF_FLAGS=--record` writes each run's figures to `runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies
-the release bars; the command takes the two in runs of their own. Only SIGNOFF PASS counts as signed off.
-`make handoff` writes the hand-off views of both revisions into `build/handoff/` (see the integration notes).
-`make power-breakdown` splits each sign-off run's power by group of cells.
+the ECO rounds on both (`make slice-eco`, `make slice-eco-views`, `make top-eco`), and the fixed revision, that
+is the fix's round on the ECO top (`make fix-layout`) and the synthesized netlist of the fixed RTL
+(`make fix-synth`). `make signoff` builds them, then runs the sign-off command's whole run on
+`attnpool_slice`, `attnpool`, `attnpool_slice_eco`, `attnpool_eco` and `attnpool_fix` and the project's checks
+of the three revisions, four steps at a time (`SIGNOFF_PARALLEL`), each top's run after its slice's and the
+fixed top's after the ECO top's. Each step
+leaves its log and verdict in `build/signoff_steps`. `SIGNOFF_FLAGS=--record` writes each run's figures to
+`runs/signoff.csv` and `SIGNOFF_FLAGS=--release` applies the release bars; the command takes the two in runs of
+their own. Only SIGNOFF PASS counts as signed off. `make handoff` writes the hand-off views of the three
+revisions into `build/handoff/` (see the integration notes). `make power-breakdown` splits each sign-off run's
+power by group of cells, and `make fix-record` writes the fix record's tables.
 
-Measured times on this machine, from a clean checkout of `68089eb` at make's defaults (run record "Release
-1.1: sign-off of both revisions from a clean checkout"): `make layout` 5.3 minutes; `make signoff` 99
-minutes in all, set by the slice's sign-off run (28 minutes) followed by the base top's (66 minutes, most of
-it DRC); the project's checks run beside them, the longest being the scan shift simulation (12 minutes).
-`make handoff` takes under 2 minutes. A top's sign-off run needs about 11 GB, so no more than two should run
-at once on a 47 GB machine.
+Measured times on this machine, from a clean checkout of `c56f9b8` at make's defaults (run record "Release
+1.2: sign-off of the three revisions from a clean checkout"): `make layout` 8 minutes; `make signoff` 112
+minutes, in which each slice's sign-off run took 28 minutes, the fixed top's 78 minutes and each scan shift
+simulation 13 minutes. In that run three top runs started together and the machine's 47 GB ran out, so the
+base and ECO tops' runs were stopped by the out-of-memory killer and were run again in the same clone, two at a
+time (the base top's with `--release` in 74 minutes). A top's run needs up to 14 GB, and `make signoff` now
+starts no more than two of them at once, which makes it about an hour longer. `make handoff` takes 2.5
+minutes.
 
 Other targets: `make slice-synth`, `make slice-place`, `make slice-cts`, `make slice-final`, `make slice-views`,
 `make top-synth`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make flat-timing`,
-`make flat-timing-eco`, `make scan-shift`, `make scan-shift-eco`, `make fourstate-reset`,
-`make fourstate-reset-netlists`, `make fourstate-reset-eco`, `make eco-counts`, `make slice-eco-equivalence`,
+`make flat-timing-eco`, `make flat-timing-fix`, `make scan-shift`, `make scan-shift-eco`, `make scan-shift-fix`,
+`make fourstate-reset`, `make fourstate-reset-netlists`, `make fourstate-reset-eco`, `make fourstate-reset-fix`,
+`make eco-counts`, `make eco-counts-fix`, `make slice-eco-equivalence`,
 `make top-eco-equivalence`, `make check-targets`, `make slice-clocks`, `make top-clocks`, `make cell-table`,
 `make images`. Each stage is redone when the content of its scripts and settings changes. The build folder is
 `build/`.
