@@ -283,14 +283,16 @@ top's at ``-j 6``):
        (1.0661e6 um against 1.1106e6 recorded, 4% shorter). The record was renewed for both top
        configurations by ``--record --only routing``.
    * - ``attnpool_eco`` (``top-eco-5``)
-     - no whole run
+     - no whole run; every part passed but frozen (on its pending row)
      - The whole run was started seven times. The kernel's out-of-memory killer stopped two while other
        top runs filled the machine, a SIGTERM from outside stopped four, and we stopped one when the machine
-       had 1 GB left. Runs by part (``--only``) passed lock, size, structure, design, placement, equiv and
-       crossings (``build/signoff_topeco_part1``), the timing group, power and levels (``build/signoff/
-       attnpool_eco``), and grid and macros (``build/signoff_topeco_part3a``); frozen stopped on its pending
-       row. Routing, drc, lvs, ir, goals and record were started three more times in parts and stopped by SIGTERM
-       each time.
+       had 1 GB left. Runs by part (``--only``) then passed every check but coverage and mutants, which read
+       the RTL alone: lock, size, structure, design, placement, equiv and crossings
+       (``build/signoff_topeco_part1``), the timing group, power and levels (``build/signoff/attnpool_eco``),
+       grid and macros (``build/signoff_topeco_part3a``), routing, lvs, ir, drc and record
+       (``build/signoff_topeco_part3``), and rtl, gatesim, bench and goals (``build/signoff_topeco_part4``).
+       Frozen stopped on its pending row. A part that started routing was stopped by SIGTERM three more
+       times before one ran through.
 
 Sign-off accepted the spares without an entry: equivalence and the RTL check compare the final netlist's
 registers with the synthesized ones and pass with the forty (slice) and 150 (top) spare flops present,
@@ -312,7 +314,10 @@ nothing of the wire that a fix would take. Leakage was read at sign-off's typica
 ``top-17a`` and ``top-17b`` ran to the tree step and no further.
 
 The top's whole run was not repeated after its record was renewed, so its verdict stands at FAIL on the
-record alone. The ECO top's routing, drc, lvs, ir, goals and record, and its bench, coverage and mutants,
-were not judged on its own layout. Its top-level layout is the base top's unchanged, whose whole run passed
-them, and the ECO slice inside it passed them in its own run. The early run of the top judged the placed DEF
+record alone. The ECO top has no whole run, so no verdict; its parts together judged every check but coverage
+and mutants, which the base top's whole run passed on the same RTL. The early run of the top judged the placed DEF
 of ``top-17c``, not that of ``top-17``; the whole run of ``top-17`` passed the same checks.
+
+The clean-checkout run of ``c56f9b8`` later judged both tops whole on the same layouts: ``attnpool`` gave
+SIGNOFF PASS with ``--release`` (30 checks) and ``attnpool_eco`` SIGNOFF OPEN with 30 checks passed and frozen
+open on its pending row (run record "Release 1.2: sign-off of the three revisions from a clean checkout").
