@@ -201,7 +201,9 @@ Clocks
 
 The block has its own clock trees behind both pins. Both clocks must run during a reset, because the registers
 reset synchronously. ``hclk`` must also run while the core comes out of reset, because the core waits for its
-configuration from the fabric side.
+configuration from the fabric side. ``hclk`` must run at its rated frequency whenever ``clk`` runs in functional
+operation. The status snapshot carries 4-bit and 8-bit wrapping counts, so with ``hclk`` stopped, 16 error events
+of one kind or 256 completions leave ``ERROR`` and ``DONE_COUNT`` as they were.
 
 The insertion delay from each pin to the top's registers is given below, from the clock report of the final
 layout of run top-13, midway between early and late arrival. The slices' registers are reached through each
@@ -278,7 +280,7 @@ in reset. For power-up we recommend this sequence:
 2. Hold ``rst_n`` and ``ahb_hresetn`` low for at least 16 ``clk`` and 8 ``hclk`` cycles.
 3. Release ``ahb_hresetn``, then ``rst_n`` (or both together).
 4. Wait for ``hist_tready`` and ``cand_tready`` to rise, or for ``STATUS`` bit 5. This takes at most 128
-   ``clk`` cycles after ``rst_n`` rises.
+   ``clk`` cycles after the later of the two releases.
 
 If the fabric is still in reset when the core is released, the core waits for the fabric's release as well.
 A transfer on AHB-Lite in the first cycle after ``ahb_hresetn`` rises is taken.
@@ -385,11 +387,14 @@ interface*.
      - Last beat of a candidate
 
 Batch ``b`` of candidates is pooled against history ``b``, and results come out in candidate order. The two
-input streams are independent, so a history and its batch may arrive in either order or interleaved. A batch of
-``n`` candidates costs ``ceil(n/4)`` sweeps of its history, and the block holds two histories and 64 queries per
-slice. ``res_tvalid`` stays high until the beat is taken, and the result beat does not change meanwhile. Faulty
-histories (too many rows, bags out of order, a history ending mid-row) are accepted, the faulty rows are dropped,
-and each case is counted in ``ERROR``.
+input streams must be fed independently, so that neither source waits for the other. A batch can run ahead of
+its history by at most 64 queries per slice plus one candidate in the register slice at the pins, and the
+histories can run two ahead of their batches. For example, a tile that holds a history back until its batch of
+300 candidates is sent waits forever, because the block takes 257 of them and then keeps ``cand_tready`` low
+until the history comes. A batch of ``n`` candidates costs ``ceil(n/4)`` sweeps of its history. ``res_tvalid``
+stays high until the beat is taken, and the result beat does not change meanwhile. Faulty histories (too many
+rows, bags out of order, a history ending mid-row) are accepted, the faulty rows are dropped, and each case is
+counted in ``ERROR``.
 
 The block is built with 8 value lanes. At the reference load of 256-row histories in four bags and batches of
 four, it pools one batch every 2,048 ``clk`` cycles (bench run ``+test=workload``, commit ``ab824b7``), and the
@@ -401,7 +406,9 @@ Programming
 The registers are 32-bit words on AHB-Lite, written with ``ahb_hsize`` = 2. The slave has no wait states and
 always answers OKAY.
 
-1. After reset, wait for ``STATUS`` bit 5 (the core holds the configuration).
+1. After reset, wait for ``STATUS`` bit 5 (the core holds the configuration). ``STATUS`` is not refreshed while
+   the core is in reset and shows the core again within 40 ``clk`` cycles after ``rst_n`` rises, so after a
+   core reset the bit is read only from then on.
 2. Write ``SCORE_SCALE`` (offset 0x004) and ``BAG_MASK`` (offset 0x008).
 3. Send histories and candidates.
 4. Read results from the result stream. ``DONE_COUNT`` (0x014) counts candidates whose last beat was taken, and
@@ -412,10 +419,10 @@ log2(e)/8 for 64-dimension queries at temperature 1. For a temperature of 2 it i
 ``BAG_MASK`` bit ``k`` set pools bag ``k``, and a cleared bit gives sixteen zero words for that bag.
 
 A batch uses the values that the core holds when the batch's first sweep starts. A single write reaches the core
-within 40 ``clk`` cycles, and two writes one after the other within 80. A batch that starts inside that window
-may use the old value of a register, but never a mix of old and new bits. To be sure that a new configuration
-applies, write it while the block is idle (``STATUS`` bit 31 clear) and wait 80 ``clk`` cycles (about 52
-``hclk`` cycles) before sending the next history.
+within 40 ``clk`` cycles when no other transfer is in flight, and any write within 80. A batch that starts
+inside that window may use the old value of a register, but never a mix of old and new bits. To be sure that a
+new configuration applies, write it while the block is idle (``STATUS`` bit 31 clear) and wait 80 ``clk``
+cycles (about 52 ``hclk`` cycles) before sending the next history.
 
 Test
 ----

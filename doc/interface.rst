@@ -135,8 +135,11 @@ first beat. It is ignored on the other three beats. Rows come grouped by bag in 
 may be absent. A history holds up to 256 rows.
 
 The loader writes histories alternately into two buffers. ``hist_tready`` is low while the core is in reset,
-until the core holds the fabric's configuration after a core reset, and while no buffer is free. A buffer
-becomes free once the last sweep of the batch that uses it has issued its last value read.
+until the core holds the fabric's configuration after a core reset, and while no buffer is free. After a core
+reset history 0 goes to buffer 0. An empty history takes a buffer too. A buffer becomes free once the last sweep
+of the batch that uses it has issued its last value read. A sweep with no pooled rows issues no value read. When
+it is the last of its batch, its buffer is freed, and the sweep stops counting in the core's ``STATUS`` bits 0
+to 2, within ``4 * CHUNK_CYCLES * VALUE_LAG_ROWS + 8`` cycles (72 at 8 lanes) after its start tag.
 
 Protocol errors are handled as follows. Each is counted as one event for the ``ERROR`` register.
 
@@ -156,6 +159,7 @@ Protocol errors are handled as follows. Each is counted as one event for the ``E
    * - History ending mid-row
      - 2
      - ``hist_tlast`` on beat 0, 1 or 2 of a row drops that partial row and ends the history. One event.
+       A partial row makes the mid-row event alone.
    * - NaN seen
      - 3
      - A pooled bag came out as NaN. One event per bag and candidate.
@@ -190,17 +194,19 @@ Throughput
 A history of ``R`` pooled rows (rows of masked bags are skipped) is swept in ``R * 64 / VALUE_LANES``
 cycles at 8 lanes, where the start tag takes a cycle that the pacing leaves free, and in one cycle more at
 16 lanes. Idle cycles are added where needed to keep the last rows of consecutive bags at least four row slots
-apart, counted across sweeps as well. The sweeps of a batch follow one another without gaps. ``FIGURE sweep_cycles`` is the
-mean interval between the first result beats of consecutive batches, over eight back-to-back batches of four
-candidates against 256-row histories of four 64-row bags, all streams always valid and ready.
+apart, counted across sweeps as well. The sweeps of a batch follow one another without gaps as long as every
+slice that takes part has a free result slot. The read-out sends at most one result beat every 10 core cycles,
+which is one candidate every 160 cycles. ``FIGURE sweep_cycles`` is the mean interval between the first result
+beats of consecutive batches, over eight back-to-back batches of four candidates against 256-row histories of
+four 64-row bags, all streams always valid and ready.
 
 AHB-Lite registers
 ------------------
 
-The slave has no wait states and always answers OKAY. Only word accesses (``ahb_hsize`` = 2) write. A
-narrower write is ignored, and a read of any size returns the whole word. Addresses not listed read as zero
-and ignore writes. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high, and
-its write data is taken in the following cycle as AHB-Lite defines.
+The slave has no wait states and always answers OKAY. Registers are decoded on ``ahb_haddr[11:2]``. Only word
+accesses (``ahb_hsize`` = 2) write. A narrower write is ignored, and a read of any size returns the whole word.
+Addresses not listed read as zero and ignore writes. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]``
+and ``ahb_hready`` are high, and its write data is taken in the following cycle as AHB-Lite defines.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +235,7 @@ its write data is taken in the following cycle as AHB-Lite defines.
      - ``STATUS``
      - RO
      - 0
-     - Core state, refreshed continuously (table below)
+     - Core state from the status snapshot (table below)
    * - 0x010
      - ``ERROR``
      - W1C
@@ -261,16 +267,19 @@ its write data is taken in the following cycle as AHB-Lite defines.
 
 Every register write, the end of a fabric reset and a request from the core start a configuration transfer to
 the core. A batch uses the ``SCORE_SCALE`` and ``BAG_MASK`` that the core holds when the batch's first sweep
-starts. A write reaches the core within 40 core cycles when no other transfer is in flight. The order between a
-write and a batch start that falls inside that window is free, but a batch always uses either the old or the
-new value of each register, never a mix.
+starts. A write reaches the core within 40 core cycles when no other transfer is in flight. Any write reaches
+the core within 80 core cycles. The order between a write and a batch start that falls before the write has
+reached the core is free, but a batch always uses either the old or the new value of each register, never a
+mix.
 
-The core sends a status snapshot continuously. It carries the ``STATUS`` bits, a 4-bit wrapping count of each
-error kind, an 8-bit wrapping count of completed candidates and a mark for the first snapshot after a core
-reset. The fabric adds the difference between consecutive snapshots' counts to ``DONE_COUNT`` and sets an
-``ERROR`` bit when its count moved. A snapshot with the first mark is taken as a base only. After a fabric reset the
-first snapshot is discarded, because it may date from before or early in the reset, and the second is
-taken as the base.
+The core sends a status snapshot continuously while it is out of reset. It carries the ``STATUS`` bits, a 4-bit
+wrapping count of each error kind, an 8-bit wrapping count of completed candidates and a mark for the first
+snapshot after a core reset. The fabric adds the difference between consecutive snapshots' counts to
+``DONE_COUNT`` and sets an ``ERROR`` bit when its count moved. A snapshot with the first mark is taken as a base
+only. After a fabric reset the first snapshot is discarded, because it may date from before or early in the
+reset, and the second is taken as the base. Unless a reset comes between, an error event or a completed
+candidate shows in ``ERROR`` and ``DONE_COUNT`` within 40 core cycles, with ``hclk`` running. ``STATUS`` is not
+refreshed while the core is in reset. It shows the core again within 40 core cycles after ``rst_n`` rises.
 
 The revisions differ across a core reset. In the 770 MHz revision and the 800 MHz timing ECO the core reset
 clears the counts and sets the first mark, so an error event or a completed candidate within about 15 core
@@ -301,10 +310,11 @@ Resets
 The core reset is seen at the first ``clk`` edge after ``rst_n`` falls. From that edge on, while ``rst_n`` is
 low and until the ready flag is set, ``hist_tready``, ``cand_tready`` and ``res_tvalid`` are low, because each
 comes from a register next to its pins. A beat taken at that first edge belongs to the traffic that the reset
-discards. The flag is set by the second configuration capture after the core reset ends, so the core always runs
-with a configuration sent after its release. ``hist_tready`` and ``cand_tready`` rise within 128 core cycles
-after ``rst_n`` rises, with ``hclk`` running. ``ahb_hresetn`` is used directly as a synchronous reset, and a
-transfer in the first cycle after it rises is taken.
+discards. Whether such a beat makes an error event or a completion is free. The flag is set by the second
+configuration capture after the core reset ends, so the core always runs with a configuration sent after its
+release. ``hist_tready`` and ``cand_tready`` rise within 128 core cycles after the later of the two releases,
+with ``hclk`` running. ``ahb_hresetn`` is used directly as a synchronous reset, and a transfer in the first cycle
+after it rises is taken.
 
 Each side's outgoing held copy (the fabric's configuration copy and the core's status snapshot) is outside
 that side's reset. It is loaded only while its handshake is idle, the side is out of reset, and the
@@ -354,8 +364,9 @@ Output
 Error bound
    Against a softmax computed in FP64 from the same scores and scale,
    ``y_ref[j] = sum_i 2^(s_i * SCORE_SCALE) v_ij / sum_i 2^(s_i * SCORE_SCALE)``, every output of a bag of
-   ``N`` rows satisfies ``|y - y_ref| <= 2^-8 * |y_ref| + (0.006 + N * 2^-16) * V + N * 2^-21``, where ``V`` is
-   the largest ``|v_ij|`` of the bag in that dimension. The first term is the BF16 rounding, the second the
+   ``N`` rows whose logits all lie between -2048 and 2048 satisfies
+   ``|y - y_ref| <= 2^-8 * |y_ref| + (0.006 + N * 2^-16) * V + N * 2^-21``, where ``V`` is the largest
+   ``|v_ij|`` of the bag in that dimension. The first term is the BF16 rounding, the second the
    1/256 logit step and the truncated weights, and the third the truncated terms.
 
 Slice partition ports

@@ -172,9 +172,9 @@ The differences from the estimates come from the following, each read from the t
 - In the slice the hold buffers are shared about equally by scan-chain hops and by paths from the input ports.
   A hop is a short wire from one flop's ``QN`` to the next flop's ``SI`` with almost no delay at the fast
   corner, and the chains are ordered leaf by leaf after the clock tree, so most hops stay within one clock
-  leaf and need no buffer. An input has a minimum delay of zero, and the input registers (``q_data`` above
-  all) are clocked after the register that the port budgets count from, so each such path needs a few
-  buffers.
+  leaf and need no buffer. A data input's hold budget counts from only 24 ps after the register that the port
+  budgets count from, and the input registers (``q_data`` above all) are clocked later than that, so each such
+  path needs a few buffers.
 - The memories ask for 50 ps of hold time plus 8 ps of uncertainty at the fast corner. At both levels they are
   clocked ahead of their registers, which leaves the slice's memory inputs with few hold buffers. At the top,
   where several memory inputs share a net, they still take the largest share.
@@ -345,11 +345,13 @@ batches:
 The two buffers alternate, so the intervals between batches alternate between about 1,025 and 1,060 cycles,
 and the mean is about 1,042 cycles (derived, not yet measured). The hand-over overheads count at half their
 size in the mean, and together they must stay below 19 cycles to keep the mean under 1,050. The
-candidate stream, the query queues and the result read-out are far from limiting. Results of one batch need 64
-beats of the result stream in about 1,040 cycles, about 6% of its bandwidth.
+candidate stream and the query queues are far from limiting, but the result read-out can set the rate. It
+sends one result beat every 10 cycles, 160 cycles per candidate, so the results of a batch of four take 640
+cycles, 62% of a 16-lane sweep of 256 rows. With batches of four it sets the rate for histories under about
+160 rows at 16 lanes (80 at 8), where the sweeps wait for free result slots.
 
-At 8 lanes a sweep takes 2,049 cycles and the value lag 64. The load of 1,024 beats then hides behind the
-sweep, so batches follow one another every 2,049 cycles, which is 1,025 when scaled to 16 lanes.
+At 8 lanes a sweep takes 2,048 cycles and the value lag 64. The load of 1,024 beats then hides behind the
+sweep, so batches follow one another every 2,048 cycles, which is 1,024 when scaled to 16 lanes.
 
 Clocks and resets
 -----------------
@@ -410,9 +412,9 @@ synchronizer, the reset pipeline to the slices and both handshakes settle within
   ``clk`` edges (5.2 ns) and three ``hclk`` edges (6 ns), about 11 ns.
 
 The held data of a transfer is safe even if a handshake has not settled, by the loading rule described in the
-next section. ``hist_tready`` and ``cand_tready`` rise within 128 core cycles after ``rst_n`` rises, with
-``hclk`` running. That bound covers the request crossing to the fabric and two configuration transfers of at
-most 40 core cycles each.
+next section. ``hist_tready`` and ``cand_tready`` rise within 128 core cycles after the later of the two
+releases, with ``hclk`` running. That bound covers the request crossing to the fabric and two configuration
+transfers of at most 40 core cycles each.
 
 Clock domain crossings
 ----------------------
