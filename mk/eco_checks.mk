@@ -10,7 +10,7 @@ ECO_COUNTS_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_L
 # $(call eco_counts,LEVEL,BASE_DEF,ECO_DEF,OUT_DIR,MORE_LEFS)
 eco_counts = python3 scripts/eco_counts.py --level $(1) --base $(2) --eco $(3) $(addprefix --lef ,$(ECO_COUNTS_LEFS) $(5)) --out $(4)
 
-.PHONY: eco-counts eco-counts-base eco-counts-fix eco-counts-selftest
+.PHONY: eco-counts eco-counts-base eco-counts-fix770 eco-counts-fix eco-counts-selftest
 
 # Both levels run, so that a failure at one does not hide the other.
 eco-counts:
@@ -23,8 +23,15 @@ eco-counts-base:
 	@$(MAKE) --no-print-directory eco-counts ECO_SLICE_DEF=$(ECO_SLICE_BASE_DEF) ECO_TOP_DEF=$(ECO_TOP_BASE_DEF) \
 	  ECO_COUNTS_OUT=$(ECO_COUNTS_OUT)/base
 
-# The metal-only fix against the ECO top: nothing may be added, removed, resized or moved.
+# The metal-only fix against the top it was made on: nothing may be added, removed, resized or moved.
+ECO_FIX770_DEF ?= $(BUILD)/attnpool_fix770/final/attnpool.def
 ECO_FIX_DEF ?= $(BUILD)/attnpool_fix/final/attnpool.def
+
+eco-counts-fix770:
+	@mkdir -p $(ECO_COUNTS_OUT)
+	@$(call eco_counts,attnpool,$(ECO_TOP_BASE_DEF),$(ECO_FIX770_DEF),$(ECO_COUNTS_OUT)/fix770,$(SLICE_VIEWS)/attnpool_slice.lef) \
+	  | tee $(ECO_COUNTS_OUT)/fix770.log; [ $${PIPESTATUS[0]} -eq 0 ]
+	grep -q "touched  *0 " $(ECO_COUNTS_OUT)/fix770.log
 
 eco-counts-fix:
 	@mkdir -p $(ECO_COUNTS_OUT)

@@ -9,20 +9,24 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_TOOLS) \
 	DONT_USE_CELLS="$(PLATFORM_DONT_USE) $(SCAN_DONT_USE)" \
 	-o $(3)/results/asap7/$(1)/base/1_2_yosys.v -o $(3)/results/asap7/$(1)/base/1_2_yosys.sdc $(4)
 
-# One round: $(call eco_round,PREFIX,N) with PREFIX slice or top. Round N reads round N-1.
+# One round: $(call eco_round,PREFIX,N,SCRIPTS) runs eco/SCRIPTS_roundN.tcl in level PREFIX's folder. Round N
+# reads round N-1.
 define eco_round
 $$($(1)_ECO_RESULTS)/eco_$(2).odb: $$($(1)_ECO_RESULTS)/eco_$(shell echo $$(($(2) - 1))).odb \
-	$$(call stamp,$(1)_eco_$(2),eco/$(1)_round$(2).tcl eco/common.tcl)
-	$$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(CURDIR)/eco/$(1)_round$(2).tcl RUN_LOG_NAME_STEM=eco_round$(2) \
+	$$(call stamp,$(1)_eco_$(2),eco/$(3)_round$(2).tcl eco/common.tcl)
+	$$($(1)_ECO_ORFS) run RUN_SCRIPT=$$(CURDIR)/eco/$(3)_round$(2).tcl RUN_LOG_NAME_STEM=eco_round$(2) \
 	  ECO_FROM=eco_$(shell echo $$(($(2) - 1))) ECO_TO=eco_$(2) ECO_DIR=$$(CURDIR)/eco
 endef
 
-# A level's ECO: $(call eco_level,PREFIX,DESIGN,BASE_RESULTS). The start is the frozen base's routed
-# database with its flow constraints at the ECO period; the last round's database becomes the final one,
+# A level's ECO: $(call eco_level,PREFIX,DESIGN,BASE_RESULTS[,SCRIPTS[,PERIOD]]). The start is the frozen
+# base's routed database with its flow constraints at PERIOD (the ECO period unless given); the rounds are
+# eco/SCRIPTS_round*.tcl (SCRIPTS is PREFIX unless given). The last round's database becomes the final one,
 # with its report, DEF, netlist, parasitics and GDS.
 define eco_level
 $(1)_ECO_RESULTS := $$($(1)_ECO_BUILD)/results/asap7/$(2)/base
-$(1)_ECO_ROUNDS := $$(sort $$(wildcard eco/$(1)_round*.tcl))
+$(1)_ECO_SCRIPTS := $(if $(4),$(4),$(1))
+$(1)_ECO_PERIOD := $(if $(5),$(5),$(ECO_PERIOD))
+$(1)_ECO_ROUNDS := $$(sort $$(wildcard eco/$$($(1)_ECO_SCRIPTS)_round*.tcl))
 $(1)_ECO_LAST := $$($(1)_ECO_RESULTS)/eco_$$(words $$($(1)_ECO_ROUNDS)).odb
 $(1)_ECO_FINAL := $$($(1)_ECO_BUILD)/final
 $(1)_ECO_FINAL_FILES := $$(foreach type,odb def gds v spef sdc,$$($(1)_ECO_FINAL)/$(2).$$(type))
@@ -31,9 +35,9 @@ $$($(1)_ECO_RESULTS)/eco_0.odb: $(3)/6_final.odb $(3)/1_2_yosys.sdc
 	mkdir -p $$(@D)
 	cp $(3)/6_final.odb $$@
 	cp $(3)/1_2_yosys.v $(3)/1_2_yosys.sdc $$(@D)/
-	{ echo "set core_clock_period $$(ECO_PERIOD)"; cat $(3)/1_2_yosys.sdc; } > $$(@D)/eco.sdc
+	{ echo "set core_clock_period $$($(1)_ECO_PERIOD)"; cat $(3)/1_2_yosys.sdc; } > $$(@D)/eco.sdc
 
-$$(foreach round,$$(patsubst eco/$(1)_round%.tcl,%,$$($(1)_ECO_ROUNDS)),$$(eval $$(call eco_round,$(1),$$(round))))
+$$(foreach round,$$(patsubst eco/$$($(1)_ECO_SCRIPTS)_round%.tcl,%,$$($(1)_ECO_ROUNDS)),$$(eval $$(call eco_round,$(1),$$(round),$$($(1)_ECO_SCRIPTS))))
 
 $$($(1)_ECO_FINAL_FILES) &: $$($(1)_ECO_LAST)
 	cp $$< $$($(1)_ECO_RESULTS)/6_1_fill.odb
@@ -91,3 +95,14 @@ $(fix_ECO_FINAL_FILES): $(slice_ECO_FINAL)/attnpool_slice.gds
 
 .PHONY: fix-layout
 fix-layout: $(fix_ECO_FINAL_FILES)
+
+# The 770 MHz revision with the status fix: the same rounds on the base top's final database, at the base
+# period. The slices are the base slice.
+fix770_ECO_BUILD := $(BUILD)/attnpool_fix770
+fix770_ECO_ORFS = $(call eco_orfs,attnpool,attnpool,$(fix770_ECO_BUILD),TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(abspath $(TOP_SDC)) \
+	SLICE_VIEWS=$(SLICE_VIEWS) SLICE_GDS=$(SLICE_FINAL)/attnpool_slice.gds)
+$(eval $(call eco_level,fix770,attnpool,$(TOP_RESULTS),fix,1298.7))
+$(fix770_ECO_FINAL_FILES): $(SLICE_FINAL)/attnpool_slice.gds
+
+.PHONY: fix770-layout
+fix770-layout: $(fix770_ECO_FINAL_FILES)

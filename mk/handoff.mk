@@ -1,4 +1,4 @@
-# Hand-off views of the three revisions, each level into build/handoff/REVISION/LEVEL
+# Hand-off views of the four revisions, each level into build/handoff/REVISION/LEVEL
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_THREADS := 4
@@ -11,6 +11,7 @@ HANDOFF_MEMORY_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_PERIOD_base := 1298.7
 HANDOFF_PERIOD_eco := 1250
 HANDOFF_PERIOD_fix := 1250
+HANDOFF_PERIOD_fix770 := 1298.7
 
 # final files and routed database of each level
 HANDOFF_FINAL_base_attnpool_slice := $(SLICE_FINAL)
@@ -26,11 +27,17 @@ HANDOFF_FINAL_fix_attnpool_slice := $(HANDOFF_FINAL_eco_attnpool_slice)
 HANDOFF_FINAL_fix_attnpool := $(BUILD)/attnpool_fix/final
 HANDOFF_DB_fix_attnpool_slice := $(HANDOFF_DB_eco_attnpool_slice)
 HANDOFF_DB_fix_attnpool := $(HANDOFF_FINAL_fix_attnpool)/attnpool.odb
+# the fixed 770 MHz revision holds the base slice as it is
+HANDOFF_FINAL_fix770_attnpool_slice := $(HANDOFF_FINAL_base_attnpool_slice)
+HANDOFF_FINAL_fix770_attnpool := $(BUILD)/attnpool_fix770/final
+HANDOFF_DB_fix770_attnpool_slice := $(HANDOFF_DB_base_attnpool_slice)
+HANDOFF_DB_fix770_attnpool := $(HANDOFF_FINAL_fix770_attnpool)/attnpool.odb
 
 # The top is timed with the slice views that its own layout was built with.
 HANDOFF_SLICE_VIEWS_base := $(SLICE_VIEWS)
 HANDOFF_SLICE_VIEWS_eco := $(BUILD)/attnpool_slice_eco/views
 HANDOFF_SLICE_VIEWS_fix := $(HANDOFF_SLICE_VIEWS_eco)
+HANDOFF_SLICE_VIEWS_fix770 := $(HANDOFF_SLICE_VIEWS_base)
 
 # macro views of a level at one corner: $(call handoff_macro_libs,REVISION,LEVEL,CORNER)
 handoff_macro_libs = $(if $(filter attnpool_slice,$(2)),$(HANDOFF_MEMORY_LIBS)/fakeram7_64x256.lib,\
@@ -88,7 +95,7 @@ $(call handoff_sdcs,$(1),$(2)) &: $(call handoff_views,$(1),$(2)) \
 	ls $(call handoff_sdcs,$(1),$(2)) > /dev/null
 endef
 
-$(foreach revision,base eco fix,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
+$(foreach revision,base eco fix770 fix,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
 
 # manifest of a revision, with each file's size and checksum: $(call handoff_manifest,REVISION)
 handoff_revision_files = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(1),$(level)))
@@ -99,9 +106,9 @@ handoff_manifest = cd $(HANDOFF)/$(1) && { \
 	  echo "$$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) $$file"; \
 	done; } > manifest.txt.new && mv manifest.txt.new manifest.txt
 
-.PHONY: handoff handoff-base handoff-eco handoff-fix
+.PHONY: handoff handoff-base handoff-eco handoff-fix770 handoff-fix
 
-handoff: handoff-base handoff-eco handoff-fix
+handoff: handoff-base handoff-eco handoff-fix770 handoff-fix
 
 handoff-base: $(HANDOFF)/base/manifest.txt
 
@@ -112,6 +119,11 @@ $(HANDOFF)/base/manifest.txt: $(call handoff_revision_files,base)
 
 $(HANDOFF)/eco/manifest.txt: $(call handoff_revision_files,eco)
 	$(call handoff_manifest,eco)
+
+handoff-fix770: $(HANDOFF)/fix770/manifest.txt
+
+$(HANDOFF)/fix770/manifest.txt: $(call handoff_revision_files,fix770)
+	$(call handoff_manifest,fix770)
 
 handoff-fix: $(HANDOFF)/fix/manifest.txt
 

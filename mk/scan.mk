@@ -11,12 +11,14 @@ SCAN_TOP_SETTINGS := --top attnpool --clock clk --clock hclk --hold scan_en=1 --
 SCAN_ECO_OUT := $(BUILD)/scan_eco
 SCAN_ECO_SLICE_NETLIST ?= $(slice_ECO_FINAL)/attnpool_slice.v
 SCAN_ECO_TOP_NETLIST ?= $(top_ECO_FINAL)/attnpool.v
+SCAN_FIX770_OUT := $(BUILD)/scan_fix770
+SCAN_FIX770_TOP_NETLIST ?= $(fix770_ECO_FINAL)/attnpool.v
 SCAN_FIX_OUT := $(BUILD)/scan_fix
 SCAN_FIX_TOP_NETLIST ?= $(fix_ECO_FINAL)/attnpool.v
 SCAN_BROKEN_CASE := tests/cases/scan_shift/slice_bypass.txt
 SCAN_BROKEN_CHAIN = $(shell awk '$$1 == "chain" {print $$2}' $(SCAN_BROKEN_CASE))
 
-.PHONY: scan-shift scan-shift-eco scan-shift-fix scan-shift-slice scan-shift-top scan-shift-selftest
+.PHONY: scan-shift scan-shift-eco scan-shift-fix770 scan-shift-fix scan-shift-slice scan-shift-top scan-shift-selftest
 
 # Both levels run one after the other, each on its own threads, and a failure of the first does not hide the second.
 scan-shift:
@@ -30,7 +32,11 @@ scan-shift-eco:
 	@$(MAKE) --no-print-directory scan-shift SCAN_OUT=$(SCAN_ECO_OUT) SCAN_SLICE_NETLIST=$(SCAN_ECO_SLICE_NETLIST) \
 	  SCAN_TOP_NETLIST=$(SCAN_ECO_TOP_NETLIST)
 
-# the fixed revision: the ECO slice and the top after the metal-only round
+# the fixed 770 MHz revision: the base slice and the base top after the metal-only round
+scan-shift-fix770:
+	@$(MAKE) --no-print-directory scan-shift SCAN_OUT=$(SCAN_FIX770_OUT) SCAN_TOP_NETLIST=$(SCAN_FIX770_TOP_NETLIST)
+
+# the fixed 800 MHz revision: the ECO slice and the ECO top after the metal-only round
 scan-shift-fix:
 	@$(MAKE) --no-print-directory scan-shift SCAN_OUT=$(SCAN_FIX_OUT) SCAN_SLICE_NETLIST=$(SCAN_ECO_SLICE_NETLIST) \
 	  SCAN_TOP_NETLIST=$(SCAN_FIX_TOP_NETLIST)

@@ -1,4 +1,4 @@
-# Sign-off of both levels of the three revisions: the sign-off command's whole run on each configuration, then
+# Sign-off of both levels of the four revisions: the sign-off command's whole run on each configuration, then
 # the project's own checks on the final layouts. Every step runs, so that one failure does not hide the
 # next; a step that cannot run fails.
 
@@ -10,9 +10,10 @@ SIGNOFF_PARALLEL ?= 4
 # --record writes each run's figures to runs/signoff.csv, --release applies the release bars; the command takes
 # the two in runs of their own
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-fix
-SIGNOFF_CHECKS := flat-timing flat-timing-eco flat-timing-fix scan-shift scan-shift-eco scan-shift-fix fourstate-reset \
-	fourstate-reset-netlists fourstate-reset-eco fourstate-reset-fix eco-counts eco-counts-fix slice-eco-equivalence top-eco-equivalence check-targets slice-clocks top-clocks
+SIGNOFF_RUNS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-fix770 signoff-fix
+SIGNOFF_CHECKS := flat-timing flat-timing-eco flat-timing-fix770 flat-timing-fix scan-shift scan-shift-eco scan-shift-fix770 \
+	scan-shift-fix fourstate-reset fourstate-reset-netlists fourstate-reset-eco fourstate-reset-fix770 fourstate-reset-fix \
+	eco-counts eco-counts-fix770 eco-counts-fix slice-eco-equivalence top-eco-equivalence check-targets slice-clocks top-clocks
 SIGNOFF_SELFTESTS := flat-timing-selftest scan-shift-selftest fourstate-reset-selftest fourstate-reset-netlist-selftest \
 	check-targets-selftest eco-counts-selftest eco-equivalence-selftest power-breakdown-selftest
 # the sign-off runs first, since they take hours and the project's checks minutes
@@ -21,9 +22,9 @@ SIGNOFF_STATUS := $(BUILD)/signoff_steps
 
 .PHONY: signoff layout $(SIGNOFF_RUNS)
 
-# every result that sign-off reads, from committed files: the base, the ECO rounds on it, and the fix on the
-# ECO top with the fixed RTL's netlist
-layout: slice-final slice-views top-final slice-eco slice-eco-views top-eco fix-layout fix-synth
+# every result that sign-off reads, from committed files: the base, the ECO rounds on it, the fix on the base
+# top and on the ECO top, and the fixed RTL's netlist
+layout: slice-final slice-views top-final slice-eco slice-eco-views top-eco fix770-layout fix-layout fix-synth
 
 # Each step runs whatever the others give, so that one failure does not hide the next, and leaves its
 # verdict in SIGNOFF_STATUS. A top's run reads its slice's run, so it waits for it.
@@ -42,21 +43,25 @@ signoff: layout
 
 signoff-step-signoff-top: signoff-step-signoff-slice
 signoff-step-signoff-top-eco: signoff-step-signoff-slice-eco
-# A top's run takes up to 14 GB, so no more than two run at once on a 47 GB machine: the fix's run waits for
-# the ECO top's.
+# A top's run takes up to 14 GB, so no more than two run at once on a 47 GB machine: each fixed revision's run
+# waits for the top that it was made from.
+signoff-step-signoff-fix770: signoff-step-signoff-slice signoff-step-signoff-top
 signoff-step-signoff-fix: signoff-step-signoff-slice-eco signoff-step-signoff-top-eco
 
 # checks that share an output folder, one after the other
 signoff-step-flat-timing-eco: signoff-step-flat-timing
-signoff-step-flat-timing-fix: signoff-step-flat-timing-eco
+signoff-step-flat-timing-fix770: signoff-step-flat-timing-eco
+signoff-step-flat-timing-fix: signoff-step-flat-timing-fix770
 signoff-step-flat-timing-selftest: signoff-step-flat-timing-fix
 signoff-step-scan-shift-eco: signoff-step-scan-shift
-signoff-step-scan-shift-fix: signoff-step-scan-shift-eco
+signoff-step-scan-shift-fix770: signoff-step-scan-shift-eco
+signoff-step-scan-shift-fix: signoff-step-scan-shift-fix770
 signoff-step-scan-shift-selftest: signoff-step-scan-shift-fix
 signoff-step-fourstate-reset-selftest: signoff-step-fourstate-reset
 signoff-step-fourstate-reset-netlist-selftest: signoff-step-fourstate-reset-netlists
 signoff-step-check-targets-selftest: signoff-step-check-targets
-signoff-step-eco-counts-fix: signoff-step-eco-counts
+signoff-step-eco-counts-fix770: signoff-step-eco-counts
+signoff-step-eco-counts-fix: signoff-step-eco-counts-fix770
 signoff-step-eco-counts-selftest: signoff-step-eco-counts-fix
 signoff-step-top-eco-equivalence: signoff-step-slice-eco-equivalence
 signoff-step-eco-equivalence-selftest: signoff-step-top-eco-equivalence
@@ -90,6 +95,9 @@ signoff-slice-eco:
 
 signoff-top-eco:
 	$(call signoff_run,attnpool_eco)
+
+signoff-fix770:
+	$(call signoff_run,attnpool_fix770)
 
 signoff-fix:
 	$(call signoff_run,attnpool_fix)
