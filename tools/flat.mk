@@ -37,7 +37,7 @@ FLAT_ENV = FLAT_STAGE=$(FLAT_STAGE) FLAT_TOP=attnpool FLAT_SLICE=attnpool_slice 
 	FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)" FLAT_THREADS=$(FLAT_THREADS) \
 	FLAT_PATHS=$(FLAT_PATHS) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT)
 
-.PHONY: flat-timing flat-timing-eco flat-timing-fix flat-timing-selftest
+.PHONY: flat-timing flat-timing-eco flat-timing-fix770 flat-timing-fix flat-timing-selftest
 
 flat-timing:
 	@$(FLAT_ENV) FLAT_OUT=$(FLAT_BUILD) tools/flat-timing.sh
@@ -49,7 +49,12 @@ flat-timing-eco:
 	  FLAT_SLICE_SPEF=$(BUILD)/attnpool_slice_eco/final/attnpool_slice.spef \
 	  FLAT_TOP_NETLIST=$(BUILD)/attnpool_eco/final/attnpool.v FLAT_TOP_SPEF=$(BUILD)/attnpool_eco/final/attnpool.spef
 
-# the fixed revision: the ECO slices and the top after the metal-only round, at 1250 ps
+# the fixed 770 MHz revision: the base slices and the base top after the metal-only round
+flat-timing-fix770:
+	@$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(BUILD)/flat_fix770 \
+	  FLAT_TOP_NETLIST=$(BUILD)/attnpool_fix770/final/attnpool.v FLAT_TOP_SPEF=$(BUILD)/attnpool_fix770/final/attnpool.spef
+
+# the fixed 800 MHz revision: the ECO slices and the ECO top after the metal-only round, at 1250 ps
 flat-timing-fix:
 	@$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(BUILD)/flat_fix FLAT_SDC_VARS=core_clock_period=1250 \
 	  FLAT_SLICE_NETLIST=$(BUILD)/attnpool_slice_eco/final/attnpool_slice.v \

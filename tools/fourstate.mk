@@ -24,7 +24,7 @@ FOURSTATE_ECO_OUT = $(BUILD)/fourstate_eco
 FOURSTATE_NETLIST_CASE := tests/cases/fourstate/slice_netlist_undriven_counter.txt
 fourstate_netlists = --netlist attnpool_slice=$(1) --netlist attnpool=$(2)
 
-.PHONY: fourstate-reset-netlists fourstate-reset-eco fourstate-reset-fix fourstate-reset-fix-rtl \
+.PHONY: fourstate-reset-netlists fourstate-reset-eco fourstate-reset-fix770 fourstate-reset-fix fourstate-reset-fix-rtl \
 	fourstate-reset-netlist-selftest
 
 fourstate-reset-netlists:
@@ -35,8 +35,8 @@ fourstate-reset-eco:
 	tools/fourstate-reset.sh --out $(FOURSTATE_ECO_OUT) \
 	  $(call fourstate_netlists,$(ECO_SLICE_NETLIST),$(ECO_TOP_NETLIST)) attnpool attnpool_slice
 
-# The fixed revision: its RTL, with the patched register block, and its final netlist with the ECO slice's.
-# Both run, so that a failure of the first does not hide the second.
+# The fixed revisions: their RTL, with the patched register block, and each final top netlist with its own
+# slice's. The RTL and the 800 MHz netlist both run, so that a failure of the first does not hide the second.
 FOURSTATE_FIX_OUT = $(BUILD)/fourstate_fix
 
 fourstate-reset-fix-rtl: $(FIX_RTL_COPY)
@@ -48,6 +48,10 @@ fourstate-reset-fix: $(FIX_RTL_COPY)
 	tools/fourstate-reset.sh --out $(FOURSTATE_FIX_OUT)/netlist \
 	  $(call fourstate_netlists,$(ECO_SLICE_NETLIST),$(BUILD)/attnpool_fix/final/attnpool.v) attnpool || status=1; \
 	exit $$status
+
+fourstate-reset-fix770:
+	tools/fourstate-reset.sh --out $(FOURSTATE_FIX_OUT)/netlist770 \
+	  $(call fourstate_netlists,$(SLICE_FINAL)/attnpool_slice.v,$(BUILD)/attnpool_fix770/final/attnpool.v) attnpool
 
 # The check must fail the base slice netlist with the case's flops on an undriven D, and name the output.
 # The edit must reach exactly the flops that the case counts, or the self-test cannot run.
