@@ -25,6 +25,9 @@ module attnpool_tb;
   localparam int STATUS_SETTLE_CYCLES = 300;
   localparam int HANG_CYCLES = 40000;
   localparam int READY_GRACE_EDGES = 2;
+  localparam int READBACK_CYCLES = 200;
+  localparam int NAN_LEAD_CYCLES = 5;
+  localparam int SNAPSHOT_OFFSETS = 16;
 
   // register offsets
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -297,6 +300,8 @@ module attnpool_tb;
     int lost_runs;
     int single_event_trials;
     hist_beat_t held_row[$];
+    int nan_offered_cycles;
+    int nan_first_offered;
 
     // reporting
     function void fail(string message);
@@ -2036,6 +2041,142 @@ module attnpool_tb;
       check_quiet_registers("events before both resets");
     endtask
 
+    // a quarter cycle after the edge that takes a candidate's last beat
+    task wait_completion(string what);
+      int completed;
+      longint start;
+      completed = completion_cycle.size();
+      start = clk_cycle;
+      while (completion_cycle.size() == completed) begin
+        after_clk();
+        if (clk_cycle - start > longint'(HANG_CYCLES)) fatal($sformatf("%s: candidate not completed", what));
+      end
+    endtask
+
+    // One candidate of a three-row history completes gap cycles before rst_n falls. The range that release
+    // 1.1 is allowed would pass a lost completion, so the run needs an exact DONE_COUNT.
+    task run_completion_before_core_reset();
+      int bags[4];
+      if (!done_count_exact) fail("completion_before_core_reset needs +done_count_exact");
+      hist_gap_percent = 0;
+      cand_gap_percent = 0;
+      res_stall_percent = 0;
+      bags = '{1, 0, 2, 0};
+      wait_clk(STATUS_SETTLE_CYCLES);
+      check_done_count("before the completions");
+      for (int gap = 1; gap <= 20; gap++) begin
+        string what;
+        what = $sformatf("candidate completed %0d cycles before a core reset", gap);
+        send_history(uniform_history(test_random, bags));
+        void'(send_random_batch(test_random, 1));
+        wait_completion(what);
+        wait_clk(gap - 1);
+        assert_core_reset(0.2 + 0.2 * real'(gap % 4));
+        release_core_reset(CORE_RESET_CYCLES, 0.9);
+        wait_ready(what);
+        wait_clk(READBACK_CYCLES);
+        check_error_register(what);
+        check_done_count(what);
+      end
+      check_quiet_registers("completions before core resets");
+    endtask
+
+    // same start for every trial, shifted against the status transfer
+    task clean_start(string what, int offset);
+      assert_core_reset(0.5);
+      release_core_reset(CORE_RESET_CYCLES, 0.9);
+      wait_ready(what);
+      wait_clk(READBACK_CYCLES + offset);
+      after_clk();
+    endtask
+
+    task send_nan_traffic(row_t rows[$], logic [511:0] query);
+      logic [511:0] queries[$];
+      queries = '{query};
+      send_history(history_from_rows(rows));
+      void'(send_batch(queries));
+    endtask
+
+    // cycles from queueing to res_tvalid, then the results checked
+    task nan_reference_trial(row_t rows[$], logic [511:0] query, int offset);
+      longint start;
+      clean_start("NaN reference", offset);
+      res_hold = 1'b1;
+      start = clk_cycle;
+      send_nan_traffic(rows, query);
+      while (res_tvalid !== 1'b1) begin
+        after_clk();
+        if (clk_cycle - start > longint'(HANG_CYCLES)) fatal("NaN reference: no result offered");
+      end
+      nan_offered_cycles = int'(clk_cycle - start);
+      check_nan_timing(offset);
+      wait_clk(READBACK_CYCLES);
+      check_register(ERROR_ADDRESS, 32'h8, $sformatf("NaN reference, start %0d, results held", offset));
+      res_hold = 1'b0;
+      wait_idle("NaN reference");
+      wait_clk(STATUS_SETTLE_CYCLES);
+      check_error_register($sformatf("NaN reference, start %0d, results taken", offset));
+      clear_errors(4'b1000);
+    endtask
+
+    // The core's datapath does not depend on the fabric clock, so every start must give the same latency.
+    function void check_nan_timing(int offset);
+      if (nan_first_offered < 0) begin
+        nan_first_offered = nan_offered_cycles;
+        note($sformatf("NaN reference: result offered %0d cycles after the traffic was queued", nan_offered_cycles));
+      end else if (nan_offered_cycles != nan_first_offered) begin
+        fail($sformatf("NaN reference, start %0d: result offered after %0d cycles, first after %0d", offset,
+                       nan_offered_cycles, nan_first_offered));
+      end
+    endfunction
+
+    // rst_n falls after edge V - lead, where edge V would raise res_tvalid
+    task nan_reset_trial(row_t rows[$], logic [511:0] query, int offset, int lead);
+      string what;
+      longint start;
+      what = $sformatf("NaN bag %0d cycles before a core reset, start %0d", lead, offset);
+      clean_start(what, offset);
+      res_hold = 1'b1;
+      start = clk_cycle;
+      send_nan_traffic(rows, query);
+      while (clk_cycle < start + longint'(nan_offered_cycles) - longint'(lead) - 1) after_clk();
+      if (res_tvalid !== 1'b0) fail($sformatf("%s: result offered before the reset", what));
+      assert_core_reset(0.2 + 0.2 * real'(lead % 4));
+      release_core_reset(CORE_RESET_CYCLES, 0.9);
+      res_hold = 1'b0;
+      wait_ready(what);
+      wait_clk(READBACK_CYCLES);
+      check_register(ERROR_ADDRESS, 32'h8, what);
+      clear_errors(4'b1000);
+    endtask
+
+    // The NaN event is bag 3's st_nan pulse. Bag 3 is the last pooled bag, so the pulse comes no later than
+    // the edge F at which st_results shows the slot finished, and the top may read the slot only from then
+    // on. Its r_read enters the slice's input register at F+1 at the earliest, the word's four r_data beats
+    // leave an output register at F+2 to F+5, and res_tvalid, a register too, rises at an edge V >= F+6.
+    // The reset is seen at V - lead + 1, so with the pulse counted at F+1 it comes after the event for a lead
+    // of 1 to 5. The interface does not bound how soon the top counts the pulse, and we take the next edge,
+    // as the other runs do for events at the ports.
+    task run_nan_before_core_reset();
+      row_t rows[$];
+      logic [511:0] query;
+      hist_gap_percent = 0;
+      cand_gap_percent = 0;
+      res_stall_percent = 0;
+      rows = {};
+      for (int r = 0; r < 12; r++) rows.push_back(random_row(test_random, 2'(r / 3)));
+      rows[11].value[8*27 +: 8] = 8'h7F;
+      query = random_vector(test_random, 3, 8);
+      nan_first_offered = -1;
+
+      // starts over one snapshot interval, about 15 core cycles
+      for (int offset = 0; offset < SNAPSHOT_OFFSETS; offset++) begin
+        nan_reference_trial(rows, query, offset);
+        for (int lead = 1; lead <= NAN_LEAD_CYCLES; lead++) nan_reset_trial(rows, query, offset, lead);
+      end
+      check_quiet_registers("NaN before core resets");
+    endtask
+
     // Queued before the power-up, so that the first beats go in the first cycle of ready: a history that ends on
     // beat 1 of its first row with one candidate, then a 257-row history with one candidate.
     task queue_power_up_traffic();
@@ -2323,6 +2464,8 @@ module attnpool_tb;
         "window_core_reset": bench.run_window_core_reset();
         "window_fabric_reset": bench.run_window_fabric_reset();
         "window_both_resets": bench.run_window_both_resets();
+        "completion_before_core_reset": bench.run_completion_before_core_reset();
+        "nan_before_core_reset": bench.run_nan_before_core_reset();
         default: bench.fail($sformatf("unknown test %s", test_names[i]));
       endcase
     end
