@@ -50,7 +50,7 @@
       "+test=fabric_reset",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3 +done_count_exact",
       "+test=window_power_up,window_fabric_reset,window_both_resets +verilator+rand+reset+2 +verilator+seed+5 +limit_us=400 +done_count_exact",
-      "+test=status_before_core_reset,window_core_reset +done_count_exact"
+      "+test=status_before_core_reset,window_core_reset,completion_before_core_reset,nan_before_core_reset +done_count_exact +limit_us=400"
     ]
   },
   "spec": "doc/specification.rst",
