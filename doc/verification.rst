@@ -173,6 +173,18 @@ Runs
        ``+done_count_exact`` ``DONE_COUNT`` must count the candidate.
      -
      - 81 us
+   * - ``test=completion_before_core_reset``
+     - A three-row history with one candidate, whose last result beat is taken 1 to 20 cycles before a core
+       reset, each gap in a reset of its own. ``DONE_COUNT``, read 200 cycles after the ready flag, must move
+       by exactly one each time. The run needs ``+done_count_exact``.
+     -
+     - 16 us
+   * - ``test=nan_before_core_reset``
+     - Three rows in each bag with a NaN in one value of bag 3's last row, and one candidate with its results
+       held. A core reset 1 to 5 cycles before ``res_tvalid`` would rise, from 16 starts; ``ERROR`` bit 3 must
+       be set afterwards (described below).
+     -
+     - 106 us
    * - ``test=window_fabric_reset``
      - The same events 1 to 20 cycles before a fabric reset, and 0 to 12 cycles before its release while it is
        asserted; ``ERROR`` and ``DONE_COUNT`` read zero afterwards, and the 257-row history is then swept.
@@ -191,19 +203,23 @@ Runs
 
 The base revision's list, which the timing ECO revision shares, holds the first ten runs and
 ``test=window_power_up,window_fabric_reset,window_both_resets`` as an eleventh (with a random start and a
-watchdog of 400 us). ``test=status_before_core_reset`` and ``test=window_core_reset`` fail on release 1.1 and
-are left out of it. The slice's list holds the first ten runs, which it runs through the top-level bench with
-the top's RTL around the slices.
+watchdog of 400 us). The four runs of the status defect, from ``test=status_before_core_reset`` to
+``test=nan_before_core_reset``, fail on release 1.1 and are left out of it. The slice's list holds the first ten
+runs, which it runs through the top-level bench with the top's RTL around the slices.
 
 The fixed revision's list (``attnpool_fix``) holds the same eleven runs, with ``+done_count_exact`` added to
 ``test=core_reset``, ``test=resets`` and the window run, and
-``test=status_before_core_reset,window_core_reset +done_count_exact`` as a twelfth. The plusarg changes
+``test=status_before_core_reset,window_core_reset,completion_before_core_reset,nan_before_core_reset
++done_count_exact +limit_us=400`` as a twelfth, since the bench may have no more runs. The plusarg changes
 nothing in ``test=resets``, where every core reset meets a fabric reset, but it keeps the rule the same in
 every run of that list that resets the core.
 
-Either list takes about 11 s together in Verilator. The four-state simulator, which starts from unknown values,
-gives the same verdicts and failure lines as Verilator for every run of both lists and for the two runs of the
-status defect on release 1.1. ``tools/bench-fourstate.sh`` runs them there.
+The fixed revision's list simulates in 11.0 s in Verilator and the base list in 7.3 s (sign-off's
+``rtl_simulation_s`` at commit ``ad49cd9``). The four-state simulator, which starts from unknown values, gives the
+same verdicts and failure lines as Verilator for the base list, for the fixed list's first eleven runs, and for
+``test=status_before_core_reset`` and ``test=window_core_reset`` on both register blocks.
+``test=completion_before_core_reset`` and ``test=nan_before_core_reset`` have not been run there.
+``tools/bench-fourstate.sh`` runs the bench in that simulator.
 
 Sweeps across clock-domain transfers
 ------------------------------------
@@ -273,6 +289,63 @@ run's phase. The exact count would also fail ``test=core_reset`` there, whose co
 places candidates shortly before its resets (``DONE_COUNT`` 60 where 62 candidates completed), so release 1.1's
 runs keep the range. With the fixed register block, which keeps the counts through a core reset alone, every
 run of the fixed revision's list passes.
+
+Two more runs take one event each. In ``test=completion_before_core_reset`` the results flow freely, and
+``rst_n`` falls in the cycle after the ``gap``-th edge that follows the one taking the candidate's last beat.
+
+The NaN of ``test=nan_before_core_reset`` is seen inside the block, so no port marks its event, and the run
+anchors it to the first result beat instead. From a clean start (a minimum-length core reset, the ready flag and
+200 idle cycles) it queues the history and the candidate with ``res_tready`` held low and counts the edges until
+``res_tvalid`` rises, at edge V. On the RTL that takes 286 cycles. ``ERROR`` must then read 0x8 while the results
+are still held, and the candidate is checked like any other, with bag 3 at 0x7FC0. Each later trial starts the
+same way and lets ``rst_n`` fall in the cycle after edge V - ``lead``, so the core sees the reset at
+V - ``lead`` + 1.
+
+The interface bounds the lead only loosely. Bag 3 is the last pooled bag, so its ``st_nan`` pulse comes no later
+than the edge F at which ``st_results`` shows the slot finished, and the top reads a slot only once it has
+finished. The slice takes ``r_read`` into its input register at F+1 at the earliest and returns the word as four
+``r_data`` beats from its output register at F+2 to F+5. ``res_tvalid`` comes from a register as well, so V is at
+least F+6. The interface does not say how soon the top counts the pulse. We take the next edge, F+1, as the other
+runs do for events at the ports, and the reset then comes after the event for a lead of 1 to 5.
+
+Whether release 1.1 loses an event depends on where it falls between two status snapshots, about 15 core
+cycles apart. Each lead is therefore tried from 16 starts, one core cycle apart, and each start has its own trial
+without a reset. All of them must give the same V, because the core's datapath does not depend on the fabric
+clock. ``ERROR`` must read 0x8 200 cycles after the ready flag that follows each reset.
+
+On release 1.1 every defect run fails, and on the fixed RTL every one passes (``make defect-cases`` at commit
+``ad49cd9``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Run
+     - Failure lines
+     - What release 1.1 misses
+   * - ``test=status_before_core_reset``
+     - 10
+     - ``ERROR`` bit 0 for gaps of 1 to 10
+   * - ``test=window_core_reset``
+     - 18
+     - ``DONE_COUNT`` for gaps of 1 to 10 with the candidate last, both registers for gaps of 1 to 4 with the
+       row last
+   * - ``test=completion_before_core_reset``
+     - 4
+     - ``DONE_COUNT`` for gaps of 1 to 4
+   * - ``test=nan_before_core_reset``
+     - 17
+     - ``ERROR`` bit 3 for leads of 2 to 5 from starts 2 and 14, 3 to 5 from starts 3 and 15, 4 and 5 from
+       start 4, and 5 from start 5
+
+``make defect-cases`` holds the four runs to this. It builds the bench in Verilator with release 1.1's RTL (the
+files of ``designs/attnpool.json``) and with the fixed RTL (``designs/attnpool_fix.json``, after
+``make fix-rtl``), runs each with ``+done_count_exact`` and prints one line per run and side with the verdict
+and the number of failure lines. It passes only if every run ends ``BENCH FAIL`` with at least one failure line
+on release 1.1 and ``BENCH PASS`` on the fixed RTL. A build error, a crash, a missing or second verdict, the
+bench's watchdog and a run longer than 120 s each fail it. ``make defect-cases-selftest`` gives it the fixed
+RTL on both sides and requires it to fail on each run of the first. Both passed at commit ``ad49cd9``, the check
+in 44 s. ``make signoff`` does not run them.
 
 Faults the runs cannot show
 ---------------------------
