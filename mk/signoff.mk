@@ -13,9 +13,10 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-fix770 signoff-fix
 SIGNOFF_CHECKS := flat-timing flat-timing-eco flat-timing-fix770 flat-timing-fix scan-shift scan-shift-eco scan-shift-fix770 \
 	scan-shift-fix fourstate-reset fourstate-reset-netlists fourstate-reset-eco fourstate-reset-fix770 fourstate-reset-fix \
-	eco-counts eco-counts-fix770 eco-counts-fix slice-eco-equivalence top-eco-equivalence check-targets slice-clocks top-clocks
+	eco-counts eco-counts-fix770 eco-counts-fix slice-eco-equivalence top-eco-equivalence check-targets slice-clocks top-clocks \
+	defect-cases
 SIGNOFF_SELFTESTS := flat-timing-selftest scan-shift-selftest fourstate-reset-selftest fourstate-reset-netlist-selftest \
-	check-targets-selftest eco-counts-selftest eco-equivalence-selftest power-breakdown-selftest
+	check-targets-selftest eco-counts-selftest eco-equivalence-selftest power-breakdown-selftest defect-cases-selftest
 # the sign-off runs first, since they take hours and the project's checks minutes
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS) $(SIGNOFF_SELFTESTS)
 SIGNOFF_STATUS := $(BUILD)/signoff_steps
@@ -65,6 +66,7 @@ signoff-step-eco-counts-fix: signoff-step-eco-counts-fix770
 signoff-step-eco-counts-selftest: signoff-step-eco-counts-fix
 signoff-step-top-eco-equivalence: signoff-step-slice-eco-equivalence
 signoff-step-eco-equivalence-selftest: signoff-step-top-eco-equivalence
+signoff-step-defect-cases-selftest: signoff-step-defect-cases
 
 signoff-step-%:
 	@echo "== $* started"; \
