@@ -23,10 +23,17 @@ $(FIX_NETLIST): $(call stamp,fix_synth,$(FIX_SOURCES) $(TOP_SDC) tools/synth.tcl
 	SYNTH_BLOCK_VIEWS=$(SLICE_VIEWS)/attnpool_slice_slow.lib SYNTH_BLOCKS=attnpool_slice \
 	$(call synthesize,attnpool,$(@D),$(TOP_SDC),$(filter-out DFFASRHQNx1*,$(SYNTH_DONT_USE)),$(call design_files,designs/attnpool_fix.json))
 
-# Tables for the fix's run record, from the round's list of changes, both layouts and both sign-off runs
-.PHONY: fix-record
+# Tables for the fix's run records, from the round's list of changes, both layouts and both sign-off runs:
+# make fix-record for the 800 MHz revision and make fix770-record for the 770 MHz revision
+.PHONY: fix-record fix770-record
+
+# $(call fix_record,FIX_BUILD,TIMING_REVISION,FIXED_REVISION)
+fix_record = python3 scripts/fix_record.py --changes $(1)/reports/asap7/attnpool/base/fix_changes.rpt \
+	--before-def $(BUILD)/$(2)/final/attnpool.def --after-def $(1)/final/attnpool.def \
+	--before-signoff $(SIGNOFF_OUT)/$(2) --after-signoff $(SIGNOFF_OUT)/$(3) | tee $(1)/fix_record.txt
 
 fix-record:
-	python3 scripts/fix_record.py --changes $(FIX_BUILD)/reports/asap7/attnpool/base/fix_changes.rpt \
-	  --before-def $(BUILD)/attnpool_eco/final/attnpool.def --after-def $(FIX_BUILD)/final/attnpool.def \
-	  --before-signoff $(SIGNOFF_OUT)/attnpool_eco --after-signoff $(SIGNOFF_OUT)/attnpool_fix | tee $(FIX_BUILD)/fix_record.txt
+	$(call fix_record,$(FIX_BUILD),attnpool_eco,attnpool_fix)
+
+fix770-record:
+	$(call fix_record,$(BUILD)/attnpool_fix770,attnpool,attnpool_fix770)
