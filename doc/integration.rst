@@ -4,10 +4,11 @@ Girvan-AttnPool integration notes
 Girvan-AttnPool is delivered as one hard block, ``attnpool``, with its four slices and sixteen history memories
 inside. It is placed once in each compute tile. Its die is 537.03 x 341.28 um (run top-13). It takes
 user-history rows and candidate queries on two AXI4-Stream inputs, returns pooled BF16 vectors on a third, and is
-programmed over AHB-Lite. The block comes in three revisions with the same outline, pins and power grid: the base
-revision at 770 MHz, the ECO revision at 800 MHz, and the fixed revision, which is the ECO revision with a
-functional fix of the status counts made on metal layers. These notes give what the tile must provide and what
-it gets.
+programmed over AHB-Lite. It is delivered in two revisions with the same outline, pins and power grid,
+``attnpool_fix770`` at 770 MHz and ``attnpool_fix`` at 800 MHz. Each is the routed layout of a timing revision
+(``attnpool`` at 770 MHz, and ``attnpool_eco``, the timing ECO at 800 MHz) with a fix of the status counts made
+on metal layers. The timing revisions themselves are not delivered. These notes give what the tile must provide
+and what it gets.
 Port and register details are in the *Girvan-AttnPool interface*.
 
 Release 1.2
@@ -264,8 +265,8 @@ Resets
    * - ``rst_n``
      - Active low, asserted asynchronously, released in any phase of ``clk``
      - 16 ``clk`` cycles
-     - Empties the history buffers, queues and results. Keeps the registers, and in the fixed revision the
-       status counts behind ``ERROR`` and ``DONE_COUNT``.
+     - Empties the history buffers, queues and results. Keeps the registers and the status counts behind
+       ``ERROR`` and ``DONE_COUNT``.
    * - ``ahb_hresetn``
      - Active low, synchronous to ``hclk``, released on an ``hclk`` edge as AHB-Lite does
      - 8 ``hclk`` cycles
@@ -511,9 +512,10 @@ On the sustained workload at 770 MHz the block took 204.6 mW and each slice 29.4
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the three revisions into ``build/handoff/base``, ``build/handoff/eco`` and
-``build/handoff/fix``, one folder for each level (``attnpool``, and ``attnpool_slice`` for flat timing or a later rebuild of the top).
-``make handoff-base`` builds the base revision alone. Each view is made from the level's final routed database
+``make handoff`` builds the views of the two delivered revisions into ``build/handoff/fix770`` (770 MHz) and
+``build/handoff/fix`` (800 MHz), and those of the timing revisions into ``build/handoff/base`` and
+``build/handoff/eco``, one folder for each level (``attnpool``, and ``attnpool_slice`` for flat timing or a later rebuild of the top).
+``make handoff-fix770`` builds the 770 MHz revision alone. Each view is made from the level's final routed database
 and final files, and a missing one stops the build. Each revision's folder has a generated ``manifest.txt`` with
 the size and SHA-256 of every file and the commit that made them.
 

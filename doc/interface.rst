@@ -281,11 +281,12 @@ reset, and the second is taken as the base. Unless a reset comes between, an err
 candidate shows in ``ERROR`` and ``DONE_COUNT`` within 40 core cycles, with ``hclk`` running. ``STATUS`` is not
 refreshed while the core is in reset. It shows the core again within 40 core cycles after ``rst_n`` rises.
 
-The revisions differ across a core reset. In the 770 MHz revision and the 800 MHz timing ECO the core reset
-clears the counts and sets the first mark, so an error event or a completed candidate within about 15 core
-cycles before a core reset can be lost from ``ERROR`` and ``DONE_COUNT``. This is a known defect of both. In
-the fixed 800 MHz revision (``attnpool_fix``) the counts and the mark are cleared only while both resets are
-asserted, so after a core reset alone ``ERROR`` and ``DONE_COUNT`` show every event and completion before it. A write of 1 to an ``ERROR`` bit clears it, but an error that arrives in the
+The core's counts and the first mark are cleared only while both resets are asserted, so after a core reset
+alone ``ERROR`` and ``DONE_COUNT`` show every event and completion made before it. This holds in both delivered
+revisions, ``attnpool_fix770`` at 770 MHz and ``attnpool_fix`` at 800 MHz. The timing revisions that they are
+made from, ``attnpool`` and ``attnpool_eco``, are not delivered. They keep release 1.1's register block, in which
+the core reset alone clears the counts and sets the mark, so an event or a completion within about 15 core
+cycles before it can be lost. A write of 1 to an ``ERROR`` bit clears it, but an error that arrives in the
 same cycle keeps it set.
 
 Resets
@@ -301,7 +302,7 @@ Resets
    * - ``rst_n`` (core)
      - 16 ``clk`` cycles
      - Both history buffers' states, candidate queues, sweeps, results, the output stage, the ready flag
-     - Every fabric register, and in the fixed revision the status counts
+     - Every fabric register, and the status counts
    * - ``ahb_hresetn`` (fabric)
      - 8 ``hclk`` cycles
      - Every register to its reset value, the handshake states

@@ -390,7 +390,8 @@ system already releases on an ``hclk`` edge. We use ``ahb_hresetn`` directly as 
 release here would lose that transfer while ``ahb_hreadyout`` is already high.
 
 A core reset alone empties both history buffers, the queues, the sweeps and the result slots, and keeps the
-fabric registers. In the fixed revision it also keeps the core's event counts (section "Status fix"). A flag cleared by the core reset holds ``hist_tready`` and ``cand_tready`` low until the core
+fabric registers and, in the delivered revisions, the core's event counts (section "Status fix"). A flag cleared
+by the core reset holds ``hist_tready`` and ``cand_tready`` low until the core
 holds the fabric's configuration, and ``res_tvalid`` stays low meanwhile. The flag is set by the second
 configuration capture after the release, not the first, and the core keeps its request for a transfer raised
 until then. The first capture may carry a copy that the fabric loaded while the core was still in reset, before
@@ -439,7 +440,7 @@ All crossings are between the core and fabric clocks, plus the core reset.
    * - Status snapshot
      - core to fabric
      - Four-phase handshake as above, repeated continuously
-   * - Fabric reset (fixed revision only)
+   * - Fabric reset (delivered revisions)
      - fabric to core
      - ``ahb_hresetn`` registered on ``hclk``, then a two-flop synchronizer. It lets the core reset clear the
        event counts only while the fabric is in reset too.
@@ -454,9 +455,8 @@ or the new value. Without that rule a fabric reset in mid-transfer could hand th
 The snapshot carries small wrapping counts of each error kind and of completed candidates, not the sticky bits
 themselves. The sticky ``ERROR`` bits and ``DONE_COUNT`` are kept in the fabric, which adds the difference
 between consecutive snapshots. A write of 1 to clear an ``ERROR`` bit is therefore local to the fabric, and an
-error arriving in the same cycle keeps the bit set. In the base and timing ECO revisions the first snapshot after
-a core reset carries a mark and is taken only as a base. In the fixed revision the mark is set only when the
-counts are cleared (section "Status fix"). After a fabric reset the fabric discards the first snapshot, which may date from before or
+error arriving in the same cycle keeps the bit set. The first snapshot after the counts are cleared carries a
+mark and is taken only as a base (section "Status fix"). After a fabric reset the fabric discards the first snapshot, which may date from before or
 early in the reset, and takes the second as its base.
 
 All paths between the two clocks, and those from ``rst_n``, carry ``set_max_delay -ignore_clock_latency`` of
@@ -915,32 +915,31 @@ The sign-off configurations of the ECO revision follow the base's, with these di
 The supply grid below M8 at the top and the whole grid of the slice share their layers with signal wires, so no
 check compares them with the base. Only the count check guards the memories' and slices' places.
 
-What has been run
-~~~~~~~~~~~~~~~~~
+What is run
+~~~~~~~~~~~
 
-The count check has run on the base against itself, with 0 touched at both levels, and both self-tests pass.
-The equivalence proofs have run on the self-test copies of the base netlists, in 2 to 4 s each. The sign-off
-command has read both ECO configurations, and its constraint check, run on the base slice layout with the ECO
-constraint file, found the 1.25 ns period and the 625 ps port budgets. No ECO layout of the top existed yet,
-so none of the checks has judged the ECO revision as a whole.
+``make signoff`` makes both levels' ECO rounds, counts them against the base, proves each ECO netlist equal to
+its base netlist and runs the sign-off command on both ECO configurations. The README gives the figures of the
+latest clean-checkout run.
 
 Status fix
 ----------
 
-The register block of the base and timing ECO revisions loses an ``ERROR`` event or a completed candidate that
-falls within about one status transfer before a core reset. The core's five wrapping counts (24 flops) are
-cleared by the core reset. The snapshot is loaded only while its handshake is idle, about every 15 core cycles,
-so a count that moves after the last load never reaches a snapshot. After the release the first snapshot
-carries the first mark, and the fabric takes it as a base only. A row dropped just before a core reset (a
-257-row history with ``rst_n`` asserted a few cycles after the last row) therefore never sets ``ERROR`` bit 0,
-although the fabric was not reset and keeps its registers. This is a known defect of both revisions, and the
-testbench case that shows it is left out of their sign-off runs.
+The block is delivered in two revisions, ``attnpool_fix770`` at 770 MHz and ``attnpool_fix`` at 800 MHz. Each is
+the routed layout of a timing revision, ``attnpool`` or ``attnpool_eco``, with the status fix made on metal
+layers. Those two timing revisions keep release 1.1's register block and are not delivered.
 
-The fixed revision (``attnpool_fix``) keeps the counts through a core reset alone. They are cleared only while
-both resets are asserted, as at power-up, and the first mark is set only when they are cleared. The fabric reset
-reaches the core through a register on ``hclk`` and a two-flop synchronizer, so the crossing starts at a
-register and its path stays within one core period. Power-up stays known because both resets are asserted
-together then, for longer than the three edges that the fabric reset needs to reach the counts.
+In release 1.1's register block the core reset clears the core's five wrapping counts (24 flops) and sets the
+first mark. The snapshot is loaded only while its handshake is idle, about every 15 core cycles, so a count that
+moves after the last load never reaches a snapshot, and the first snapshot after the release is taken as a base
+only. An ``ERROR`` event or a completed candidate within about 15 core cycles before a core reset alone is then
+lost, although the fabric keeps its registers.
+
+The fixed register block keeps the counts through a core reset alone. They are cleared only while both resets
+are asserted, as at power-up, and the first mark is set only when they are cleared. The fabric reset reaches the
+core through a register on ``hclk`` and a two-flop synchronizer, so the crossing starts at a register and its
+path stays within one core period. Power-up stays known because both resets are asserted together then, for
+longer than the three edges that the fabric reset needs to reach the counts.
 
 .. list-table::
    :header-rows: 1
@@ -967,13 +966,15 @@ together then, for longer than the three edges that the fabric reset needs to re
      - Start from zero at the fabric's base snapshot
 
 After a fabric reset the fabric still discards the first snapshot and takes the second as its base, so events
-between the fabric's release and that base are not counted, in every revision.
+between the fabric's release and that base are not counted.
 
-The RTL change is a patch in ``eco/`` that make applies to a copy of ``ahb_regs``, so the base and timing ECO
-revisions keep release 1.1's RTL and the difference reads in one place. The fix goes into the 800 MHz revision
-only, made on metal layers by a scripted round on the timing ECO top's routed database. The round uses spare
-cells next to the register block and changes connections and wires alone. No cell is added, removed, moved or
-resized, fill and taps stay in place, and M8 and M9 are unchanged.
+The RTL change is a patch in ``eco/`` that make applies to a copy of ``ahb_regs``, so the RTL of the timing
+revisions stays frozen and the difference reads in one place. The same scripted round, ``eco/fix_round1.tcl``,
+makes the fix on each timing revision's routed top database. The top's timing ECO made no edit, so both rounds
+start from the same top layout, rewire the same cells and give the same top layout. The two delivered revisions
+differ only in their slices (the base slice or the ECO slice) and their clock period. The round uses spare cells
+next to the register block and changes connections and wires alone. No cell is added, removed, moved or resized,
+fill and taps stay in place, and M8 and M9 are unchanged.
 
 - One spare flop on ``hclk`` registers ``ahb_hresetn``, and two spare flops on ``clk`` synchronize it. Two spare
   inverters restore each flop's value from its inverted output, so that every flop holds the value of its
@@ -983,12 +984,13 @@ resized, fill and taps stay in place, and M8 and M9 are unchanged.
 - Every pin at which the core reset enters the logic in front of a count register or the first mark is moved to
   the keep signal or its complement, by polarity. The round fails if such a gate feeds any other register.
 
-The sign-off configuration ``attnpool_fix`` times the top at 1250 ps with the ECO slice's views. Its frozen table
-compares the layout with the timing ECO's final layout and keeps the ports, every cell's place and master, fill
-and taps included (``base_layers`` and ``placement``), the pins, their order and the outline, and every wire on
-M8 and M9. It leaves out the logic, the netlist and the clock tree, which the fix changes: three spare flops
-join the clock nets. Its equivalence check compares the layout with the fixed RTL's synthesized netlist, and
-its RTL check with the fixed RTL.
+The sign-off configurations ``attnpool_fix770`` and ``attnpool_fix`` time the top at 1298.7 ps with the base
+slice's views and at 1250 ps with the ECO slice's, under the limits of ``attnpool`` and of the 800 MHz revision.
+Each frozen table compares the layout with its timing revision's final layout and keeps the ports, every cell's
+place and master, fill and taps included (``base_layers`` and ``placement``), the pins, their order and the
+outline, and every wire on M8 and M9. It leaves out the logic, the netlist and the clock tree, which the fix
+changes: three spare flops join the clock nets. The equivalence check compares the layout with the fixed RTL's
+synthesized netlist, and the RTL check with the fixed RTL.
 
 Figures that are estimates
 --------------------------

@@ -201,20 +201,21 @@ Runs
      -
      - 5 us
 
-The base revision's list, which the timing ECO revision shares, holds the first ten runs and
+The list of the timing revisions (``attnpool`` and ``attnpool_eco``, which keep release 1.1's register block), holds the first ten runs and
 ``test=window_power_up,window_fabric_reset,window_both_resets`` as an eleventh (with a random start and a
 watchdog of 400 us). The four runs of the status defect, from ``test=status_before_core_reset`` to
 ``test=nan_before_core_reset``, fail on release 1.1 and are left out of it. The slice's list holds the first ten
 runs, which it runs through the top-level bench with the top's RTL around the slices.
 
-The fixed revision's list (``attnpool_fix``) holds the same eleven runs, with ``+done_count_exact`` added to
+The delivered revisions' list (``designs/attnpool_fix.json``, which ``attnpool_fix770`` and ``attnpool_fix``
+share) holds the same eleven runs, with ``+done_count_exact`` added to
 ``test=core_reset``, ``test=resets`` and the window run, and
 ``test=status_before_core_reset,window_core_reset,completion_before_core_reset,nan_before_core_reset
 +done_count_exact +limit_us=400`` as a twelfth, since the bench may have no more runs. The plusarg changes
 nothing in ``test=resets``, where every core reset meets a fabric reset, but it keeps the rule the same in
 every run of that list that resets the core.
 
-The fixed revision's list simulates in 11.0 s in Verilator and the base list in 7.3 s (sign-off's
+The delivered revisions' list simulates in 11.0 s in Verilator and the base list in 7.3 s (sign-off's
 ``rtl_simulation_s`` at commit ``ad49cd9``). The four-state simulator, which starts from unknown values, gives the
 same verdicts and failure lines as Verilator for the base list, for the fixed list's first eleven runs, and for
 ``test=status_before_core_reset`` and ``test=window_core_reset`` on both register blocks.
@@ -254,11 +255,11 @@ must still reach ``ERROR``, and the bench expects it once the core is back in ev
 ``ERROR`` and ``DONE_COUNT`` from zero, and nothing that happened before its release may appear. The fabric
 takes the second snapshot after its release as its base, so an event shortly after the release may be missing.
 
-For ``DONE_COUNT`` across a core reset alone the rule depends on the revision. The interface of the 770 MHz
-revision and of the timing ECO allows completions close to a core reset to be missing, as release 1.1's runs
+For ``DONE_COUNT`` across a core reset alone the rule depends on the register block. The timing revisions,
+with release 1.1's block, allow completions close to a core reset to be missing, as release 1.1's runs
 did, so the bench treats completions within 300 ``clk`` cycles before a core reset as uncertain and asks for
-a count between the certain and the total number. The fixed revision keeps the core's counts through a core
-reset alone, and its runs give ``+done_count_exact``, with which every completion before the reset must be
+a count between the certain and the total number. The delivered revisions keep the core's counts through a
+core reset alone, and their runs give ``+done_count_exact``, with which every completion before the reset must be
 counted.
 
 .. list-table::
@@ -268,11 +269,11 @@ counted.
    * - Revision
      - Plusarg
      - Across a core reset alone
-   * - 770 MHz and timing ECO
+   * - Timing revisions (``attnpool``, ``attnpool_eco``)
      - none
      - ``ERROR`` shows every event. ``DONE_COUNT`` may miss completions within 300 ``clk`` cycles before
        the reset.
-   * - Fixed (``attnpool_fix``)
+   * - Delivered (``attnpool_fix770``, ``attnpool_fix``)
      - ``+done_count_exact``
      - ``ERROR`` shows every event. ``DONE_COUNT`` counts every completion.
 
@@ -288,7 +289,7 @@ with ``+done_count_exact`` ``DONE_COUNT`` also misses the candidate for gaps of 
 run's phase. The exact count would also fail ``test=core_reset`` there, whose configuration-transfer sweep
 places candidates shortly before its resets (``DONE_COUNT`` 60 where 62 candidates completed), so release 1.1's
 runs keep the range. With the fixed register block, which keeps the counts through a core reset alone, every
-run of the fixed revision's list passes.
+run of the delivered revisions' list passes.
 
 Two more runs take one event each. In ``test=completion_before_core_reset`` the results flow freely, and
 ``rst_n`` falls in the cycle after the ``gap``-th edge that follows the one taking the candidate's last beat.
@@ -387,12 +388,12 @@ The sign-off's mutation check inverts or fixes single bits of the RTL. These fau
      - The count then moves by two per event. Only eight dropped rows between two status snapshots would leave it
        unmoved, but rows arrive at most one per four cycles and snapshots follow about every 15 core cycles at
        the specified clocks.
-   * - Fixed revision: partial-row event count stuck odd
+   * - Fixed register block: partial-row event count stuck odd
      - The count moves by two per event, and only eight histories ending mid-row between two snapshots would
        leave it unmoved. Each history after the first two waits for a sweep to free its buffer: eight empty
        histories, with their batches queued beforehand, end over 214 cycles and no three of them within 70
        (run record "Release 1.1: events lost to a core reset just after them").
-   * - Fixed revision: the fabric ignores the first mark
+   * - Fixed register block: the fabric ignores the first mark
      - The mark is set only when both resets clear the counts, which can go on until about two ``clk`` cycles
        after the fabric's release. The fabric's base, its second snapshot after the release, is loaded only
        once the first has been acknowledged and the acknowledgement withdrawn, about eight ``clk`` cycles after
