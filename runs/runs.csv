@@ -92,3 +92,4 @@ slice-eco-5 threshold swaps on 82 cells at 1250 ps; as slice-eco-4 on slice-25,f
 top-17 release 1.1 base with 75 spare clusters clear of pin edges; as top-16 (commit 4d6acf5),final GDS,59.8,0,10.9,,0,5820
 top-eco-5 views of slice-eco-5; no edit at 1250 ps (commit c56f9b8),final GDS,42.8,0,10.9,,0,5820
 fix-1 status fix on metal only: 7 spares and 31 gate pins rewired on top-eco-5 (commit c56f9b8),final GDS,45.0,0,11.0,,0,5820
+fix770-1 status fix on metal only: the same round rewires 7 spares and 31 gate pins on top-17; DEF as fix-1 (commit 7775dc4),final GDS,62.1,0,11.0,,0,5820
