@@ -11,32 +11,21 @@ on metal layers. The timing revisions themselves are not delivered. These notes 
 and what it gets.
 Port and register details are in the *Girvan-AttnPool interface*.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes nothing at the block's edge either. The outline, pins, pin order, bumps and supply grid are
-those of release 1.0. The slice's abstract LEF is byte for byte release 1.1's, and the top's is the same in the
-three revisions. The top's abstract was not compared with release 1.1's, whose build is no longer on the
-machine; the pins and outline that it is written from are frozen. What changes for the tile is the behaviour of the status registers across a
-core reset in the fixed revision, and the spare cells that every layout now carries.
+Release 1.3 changes nothing at the block's edge. The outline, pins, pin order, bumps and supply grid are those
+of release 1.0. What changes for the tile is the 770 MHz revision, which now carries the status fix as the
+800 MHz revision did in release 1.2. In both delivered revisions the core's event counts are kept through a core
+reset alone and cleared only while both resets are asserted, as at power-up, so ``ERROR`` and ``DONE_COUNT``
+show every event and completion made before a core reset alone. The recommended power-up sequence below asserts
+both resets together, which the fix needs to start its counts from zero. Releasing them in either order is fine.
 
-In the 770 MHz revision and in the 800 MHz timing ECO an ``ERROR`` event or a completed candidate within about
-15 core cycles before a core reset alone can be lost: a row dropped just before ``rst_n`` falls may leave
-``ERROR`` bit 0 clear, and ``DONE_COUNT`` may miss a candidate completed in that window. This is a known defect
-of both revisions. A tile can avoid the loss by holding all three streams idle for at least 20 core cycles
-before it asserts ``rst_n`` alone, so that the last snapshot before the reset carries every event. That
-follows from the snapshot's period of about 15 core cycles; no bench case runs it. In the fixed
-revision,
-``attnpool_fix``, the core's event counts are kept through a core reset alone and cleared only while both
-resets are asserted, as at power-up, so ``ERROR`` and ``DONE_COUNT`` show every event and completion before a
-core reset alone. Power-up and a fabric reset behave as before in all three revisions. The recommended power-up
-sequence below asserts both resets together, which the fixed revision needs to start its counts from zero;
-releasing them in either order is fine.
-
-The fixed revision is the ECO revision's layout with seven spare cells and 31 gate pins rewired near the
-register block. It has the same cells in the same places, and its views differ from the ECO revision's only in
-the netlist, the parasitics and timing of the nets that changed (*Girvan-AttnPool specification*, section
-"Status fix").
+Each delivered revision is its timing revision's layout with seven spare cells and 31 gate pins rewired near
+the register block. It has the same cells in the same places, and its views differ from the timing revision's
+only in the netlist and in the parasitics and timing of the nets that changed (*Girvan-AttnPool specification*,
+section "Status fix"). The 770 MHz revision's layout is release 1.2's base layout with that change, and the
+800 MHz revision is unchanged from release 1.2.
 
 Spare cells stand in clusters of thirteen on a grid of about 30 um in the slice and 40 um at the top, with three
 more clusters under the register block (*Girvan-AttnPool specification*, section "Spare cells"). Each cluster
@@ -44,17 +33,18 @@ holds two-input gates of both polarities, two inverters, an AOI22, an XOR, two f
 input tied by the cluster's own tie cells and every output open. They are on no scan chain and are held against
 repair and the ECO rounds. The slice has 20 clusters (260 cells, 0.39% of its cell area) and the top 75 (975
 cells, 1.97%), and their leakage is 0.14% and 1.57% of each level's standard cells' (runs slice-25 and top-17).
+Seven of the top's spares now serve the fix in both delivered revisions.
 
-The figures below are from the sign-off runs of the clean-checkout run of commit ``c56f9b8`` (runs slice-25,
-top-17, slice-eco-5, top-eco-5 and fix-1). The top met 1250 ps without any change again, so the top's
-layout is the same in the base and ECO revisions; the slice's ECO revision carries 82 threshold swaps.
+The figures below are sign-off's, from the clean-checkout run of commit ``7775dc4`` (runs slice-25,
+slice-eco-5, fix770-1 and fix-1). The top met 1250 ps without any change, so both delivered revisions share one
+top layout, and the slice's ECO revision carries 82 threshold swaps.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Release 1.2
+     - Release 1.3
    * - Mean clock arrival at the top's registers, ``clk``, slow corner
      - 577 ps
      - 548.6 ps
@@ -67,13 +57,13 @@ layout is the same in the base and ECO revisions; the slice's ECO revision carri
    * - Mean clock arrival at the slice's registers from its ``clk`` pin, slow corner
      - 322 ps
      - 325.1 ps
-   * - Power of the block on the workload, 770 MHz / 800 MHz (fixed revision)
+   * - Power of the block on the workload, 770 MHz / 800 MHz
      - 137.2 / 139.5 mW
      - 136.6 / 139.0 mW
    * - Power of one slice, 770 MHz / 800 MHz
      - 20.3 / 20.8 mW
      - 20.2 / 20.6 mW
-   * - Static IR drop, top share (limit 1.7%), 770 MHz / 800 MHz (fixed revision)
+   * - Static IR drop, top share (limit 1.7%), 770 MHz / 800 MHz
      - 0.561% / 0.577%
      - 0.547% / 0.562%
    * - Static IR drop, slice share (limit 0.8%), 770 MHz / 800 MHz
@@ -658,17 +648,20 @@ The counts below are read off the final DEFs of release 1.1 by ``make eco-counts
      - 1.52%
      - 1.52%
 
-Fixed revision
---------------
+Delivered revisions
+-------------------
 
-The fixed revision, ``attnpool_fix``, holds the ECO slice and the ECO top with the status fix, at 1250 ps. The
-fix was made by one round on the ECO top's routed database, which rewired seven spare cells next to the
-register block and 31 gate pins, and changed wiring on M1 to M6 and vias V1 to V5 alone (run record "800 MHz
-revision: the status fix on metal layers"). No cell was added, removed, moved or resized, so the outline, pins,
-LEF, bumps and grid are the ECO revision's, and its slice folder in the hand-off holds the ECO slice's views.
-Sign-off of ``attnpool_fix`` passes 30 checks (run fix-1), with setup +45.0 ps and hold +11.0 ps at 1250 ps,
-and the block draws 138.97 mW on the workload at 800 MHz. The views of the fixed revision are built by
-``make handoff-fix`` into ``build/handoff/fix``.
+The 770 MHz revision, ``attnpool_fix770``, holds the base slice and the base top with the status fix, at
+1298.7 ps, and the 800 MHz revision, ``attnpool_fix``, the ECO slice and the same top at 1250 ps. The fix was
+made by one round on each timing revision's routed top, which rewired seven spare cells next to the register
+block and 31 gate pins, and changed wiring on M1 to M6 and vias V1 to V5 alone (run records "770 MHz revision:
+the status fix on metal layers" and "800 MHz revision: the status fix on metal layers"). No cell was added,
+removed, moved or resized, so the outline, pins, LEF, bumps and grid are the timing revisions', and each slice
+folder in the hand-off holds its timing revision's slice views. In the clean-checkout run of ``7775dc4`` sign-off
+of ``attnpool_fix770`` passed 30 checks (run fix770-1) with setup +62.1 ps and hold +11.0 ps at 1298.7 ps, and
+the block draws 136.65 mW on the workload at 770 MHz. Sign-off of ``attnpool_fix`` passed 30 checks (run fix-1)
+with setup +45.0 ps and hold +11.0 ps at 1250 ps, and the block draws 138.96 mW at 800 MHz. ``make handoff-fix770``
+and ``make handoff-fix`` build their views into ``build/handoff/fix770`` and ``build/handoff/fix``.
 
 Crosstalk noise
 ---------------
