@@ -197,9 +197,8 @@ The test command is `make ci`. It runs the sign-off command's lock, design, benc
 levels, its lock, design and bench checks on the fixed RTL with the delivered revisions' run list, the four-state
 reset check of the RTL of both register blocks, the slice flow through global placement with an equivalence proof
 of its netlist, the early constraint checks of both levels, the floorplan check and the self-tests of the
-floorplan, reset and target checks. From a clean clone of `93c161c` with an empty home and build folder,
-`.ci/run` passed its 14 steps in 21 minutes, while sign-off runs shared the machine; later commits change only
-documents and records.
+floorplan, reset and target checks. From a clean clone of `835654d` with an empty home and build folder,
+`.ci/run` passed its 14 steps in 16 minutes. Later commits change only documents.
 
 `make layout` builds every layout from the committed files: the slice to GDS and its views, the top to GDS,
 the ECO rounds on both (`make slice-eco`, `make slice-eco-views`, `make top-eco`), the fix's round on the base
